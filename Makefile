@@ -185,7 +185,8 @@ $(STAMPS)/eco: flow/eco.tcl $(LATE_COMMON) $(RESULTS)/6_fill.odb $(SDC_FUNC) FOR
 	$(call stamp)
 
 $(RESULTS)/6_eco.odb: $(STAMPS)/eco
-	$(call run,$(OPENROAD) flow/eco.tcl,6_eco)
+	$(call run,ECO_STEP=extract $(OPENROAD) flow/eco.tcl,6_eco_extract)
+	$(call run,ECO_STEP=repair $(OPENROAD) flow/eco.tcl,6_eco)
 
 CELL_LEFS        := $(foreach flavour,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
                     $(PLATFORM)/lef/fakeregfile_128x64.lef
@@ -240,7 +241,7 @@ export PYTHON_EXE
 # Everything from the kit to the GDS and the views, then the command and the
 # project's scripts. Both run even when the other fails.
 signoff: final views
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT); \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT); \
 	    status=$$?; \
 	    BUILD=$(BUILD) CHECKS_DIR=$(CHECKS_DIR) THREADS=$(THREADS) bash scripts/project_checks.sh || status=1; \
 	    exit $$status

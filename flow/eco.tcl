@@ -5,14 +5,30 @@
 source [file dirname [file normalize [info script]]]/common.tcl
 source $flow_dir/helpers.tcl
 
+# Extraction drops the router's patches from the session's database, and a
+# detailed route after it sees millions of false violations. The parasitics
+# are therefore extracted in a session of their own and read back here.
+set step $::env(ECO_STEP)
+if {$step ni {extract repair}} {
+    error "ECO_STEP is extract or repair, not $step"
+}
+
 set ::clock_tree_built 1
 load_stage $results_dir/6_fill.odb $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-extract_and_read [list ss $results_dir/6_eco_before.spef ff $results_dir/6_eco_before.spef]
-set figures [stage_report 6_eco_before]
+rename_clashing_nets
 
-set setup_slack [lindex [dict get $figures setup ss] 0]
-set hold_slack  [lindex [dict get $figures hold ff] 0]
+if {$step eq "extract"} {
+    extract_and_read [list ss $results_dir/6_eco_before.spef ff $results_dir/6_eco_before.spef]
+    stage_report 6_eco_before
+    exit
+}
+
+foreach corner {ss ff} {
+    read_spef -corner $corner $results_dir/6_eco_before.spef
+}
+set setup_slack [sta::worst_slack -max -scene ss]
+set hold_slack  [sta::worst_slack -min -scene ff]
 if {$setup_slack >= 0 && $hold_slack >= 0} {
     puts "eco: setup and hold met, the database passes unchanged"
     file copy -force $results_dir/6_fill.odb $results_dir/6_eco.odb
@@ -21,17 +37,102 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
 puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF, repairing" $setup_slack $hold_slack]
 
 # ------------------------------------------------------------------------------
-# Repair
+# Threshold swaps
 # ------------------------------------------------------------------------------
 
+# The three flavours of a cell differ only in their implant layers, so a swap
+# keeps every wire. Setup is repaired by swaps alone first, and the database
+# is routed again only if that is not enough.
 set block [ord::get_db_block]
-set before [dict create]
+proc flavourless {master_name} {
+    regsub {_75t_(L|SL|R)$} $master_name {} base
+    return $base
+}
+proc cell_state {block} {
+    set state [dict create]
+    foreach inst [$block getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $state
+}
+set before [cell_state $block]
+
+# repair_timing -sequence vt_swap stops with a segmentation fault in the
+# global router's callback (grt::GlobalRouter::addDirtyNet) on this database,
+# so the cells of each failing path are swapped here, up to SLVT.
+proc swap_failing_paths {passes} {
+    global eco_setup_margin
+    set lvt_free {^(SDF|DFF|ICG|DHL|DLL|TAPCELL|FILLER|DECAP)}
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set paths [find_timing_paths -path_delay max -group_path_count 400 \
+            -endpoint_path_count 4 -slack_max $eco_setup_margin -sort_by_slack]
+        set count 0
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+                if {$inst eq "NULL"} {
+                    continue
+                }
+                set master [[$inst getMaster] getName]
+                if {[regexp $lvt_free $master] || ![regexp {^(.*)_75t_(L|R)$} $master -> base]} {
+                    continue
+                }
+                set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                    continue
+                }
+                replace_cell [$inst getName] ${base}_75t_SL
+                incr count
+            }
+        }
+        puts "eco: swap pass $pass, [llength $paths] paths, $count cells to SLVT"
+        if {$count == 0} {
+            break
+        }
+    }
+}
+swap_failing_paths $eco_swap_passes
+
+set swapped 0
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    set master [[$inst getMaster] getName]
+    set old [lindex [dict get $before [$inst getName]] 0]
+    if {$master ne $old} {
+        if {[flavourless $master] ne [flavourless $old]} {
+            error "eco: [$inst getName] changed from $old to $master in a threshold swap"
+        }
+        incr swapped
+    }
+}
+set setup_slack [sta::worst_slack -max -scene ss]
+set hold_slack  [sta::worst_slack -min -scene ff]
+puts [format "eco: %d threshold swaps, setup %.1f ps at SS, hold %.1f ps at FF" \
+    $swapped $setup_slack $hold_slack]
+
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+    write_db $results_dir/6_eco.odb
+    set report [open $reports_dir/6_eco_route.txt w]
+    puts $report [format "%-34s %9d" "threshold swaps" $swapped]
+    puts $report [format "%-34s %9d" "cells new, resized or moved" 0]
+    puts $report [format "%-34s %9d" "nets routed again" 0]
+    close $report
+    exit
 }
 
+# ------------------------------------------------------------------------------
+# Repair with new and resized cells
+# ------------------------------------------------------------------------------
+
+set before [cell_state $block]
+
+# The resizer is run before any global routing in this session. A fresh
+# session holds no global routes, and once global_route has run the resizer
+# builds the wiring of each net that it changes from them (RSZ-0074).
 remove_fillers
-global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
 
@@ -78,18 +179,52 @@ foreach net $touched {
     }
 }
 puts "eco: $changed cells new, resized or moved, [llength $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports_dir/6_eco_congestion.rpt
 
+# Global routing takes only the nets without wires, which are the touched and
+# the new ones. The guides of every other net are cleared, so that the
+# detailed router keeps their wires and routes only the new guides.
+proc route_unwired {} {
+    global grt_adjustments grt_congestion_iterations reports_dir
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            $net clearGuides
+        }
+    }
+    foreach {layer adjustment} $grt_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations $grt_congestion_iterations \
+        -congestion_report_file $reports_dir/6_eco_congestion.rpt
+}
+
+# A cell placed beside an untouched pin can leave that pin without an access
+# point (DRT-1231). The pin's net then loses its wires too and both routers
+# run again.
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $reports_dir/6_eco_drc.rpt -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+    route_unwired
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports_dir/6_eco_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} { break }
+    if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+        error $message
+    }
+    set iterm [$block findITerm $pin_name]
+    set net [$iterm getNet]
+    odb::dbWire_destroy [$net getWire]
+    lappend touched $net
+    puts "eco: [$net getName] is routed again for its pin $pin_name"
+}
 set_thread_count $::env(THREADS)
 
 set violations [drc_count $reports_dir/6_eco_drc.rpt]
 fill_rows
 
-# Timing of the patched database, extracted afresh in a session of its own
+# The final stage extracts the patched database afresh
 write_db $results_dir/6_eco.odb
 set report [open $reports_dir/6_eco_route.txt w]
+puts $report [format "%-34s %9d" "threshold swaps" $swapped]
 puts $report [format "%-34s %9d" "cells new, resized or moved" $changed]
 puts $report [format "%-34s %9d" "nets routed again" [llength $touched]]
 puts $report [format "%-34s %9d" "detailed route violations" $violations]

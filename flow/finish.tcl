@@ -29,17 +29,7 @@ if {$step eq "final"} {
     load_stage $results_dir/6_eco.odb $::env(SDC_FUNC)
     set_propagated_clock [all_clocks]
 
-    # Verilog keeps nets and instances in one namespace, and the root delay
-    # chain of cts.tcl names each buffer and its output net alike. Such nets
-    # are renamed before any view is written.
-    set block [ord::get_db_block]
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {[$block findInst $name] ne "NULL"} {
-            $net rename ${name}_net
-            puts "final: net $name renamed ${name}_net"
-        }
-    }
+    rename_clashing_nets
 
     # Extraction drops the router's patches, so the database and DEF are
     # written first.

@@ -195,6 +195,20 @@ proc fill_rows {} {
 # Extraction
 # ------------------------------------------------------------------------------
 
+# Verilog and SPEF keep nets and instances in one namespace, and the root
+# delay chain of cts.tcl names each buffer and its output net alike. Such
+# nets are renamed before parasitics or any view are written.
+proc rename_clashing_nets {} {
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] ne "NULL"} {
+            $net rename ${name}_net
+            puts "net $name renamed ${name}_net"
+        }
+    }
+}
+
 # The kit has one set of extraction rules, so both corners carry the same
 # parasitics.
 proc extract_and_read {spef_files} {

@@ -188,3 +188,5 @@ set non_logic_cells      {FILLER* DECAP* TAPCELL*}
 
 set eco_setup_margin     0
 set eco_hold_margin      5
+set eco_route_attempts   4
+set eco_swap_passes      6

@@ -115,5 +115,42 @@ overflow, setup at -24.4 ps (TNS -394.4 ps, 32 clk_core endpoints) at SS and
 +168.1 ps at FF, hold at +8.0 ps at FF and +21.1 ps at SS, 88,408 cells with
 7,070 hold buffers, 51.7% utilization and 0.3% SLVT. Setup after repair is
 13 ps worse than R8's -11.3 ps, although it started 37 ps better, and the
-paths were not read. Whether detailed routing now converges was not tried in
-this run.
+worst paths start at the input ``m_axis_tready`` and end on the egress
+data registers. The ready input fans out to about 300 registers through two
+levels of BUFx5, and a hold buffer on the input adds 32 ps to the path.
+
+5. Detailed routing
+===================
+
+Detailed routing of R9 on 8 threads (``make route BUILD=build/r9``) ends with
+no violation after nine passes and 60 minutes, where R8 stalled above 33,000.
+The violation count after each pass is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - R8
+     - R9
+   * - 0
+     - 80,612
+     - 36,143
+   * - 1
+     - 34,360
+     - 7,963
+   * - 2
+     - 33,644 (stopped)
+     - 7,350
+   * - 3
+     - -
+     - 654
+   * - 4
+     - -
+     - 122
+   * - 5 to 8
+     - -
+     - 17, 1, 1, 0
+
+The routed design has 694,474 um of wire and 948,293 vias. Before the last
+passes the M2 end-of-line keep-out markers were still the largest group
+(3,297 of 7,350 after pass 2), and they cleared with the rest.

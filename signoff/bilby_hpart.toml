@@ -9,17 +9,21 @@ patience = 4
 # clk_cfg is clk_core divided by two outside the block, rising edges aligned
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# Build folder of the flow (make BUILD=...), so that a trial build can be judged
+[vars]
+build = "build"
+
 [files]
-synth = "build/bilby_hpart/1_synth.v"
-odb   = "build/bilby_hpart/7_final.odb"
-gds   = "build/bilby_hpart/7_final.gds"
+synth = "$build/bilby_hpart/1_synth.v"
+odb   = "$build/bilby_hpart/7_final.odb"
+gds   = "$build/bilby_hpart/7_final.gds"
 
 # ------------------------------------------------------------------------------
 # Derived kit: M8, M9, V7 and V8 removed
 # ------------------------------------------------------------------------------
 
 [platform]
-lef = ["build/kit/asap7_tech_m7.lef",
+lef = ["$build/kit/asap7_tech_m7.lef",
        "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
        "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
        "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
