@@ -68,5 +68,59 @@ still unwritten when the next lap's row 128 + j has been written; no input that
 reaches this was found with a queue depth of 4. This rests on reasoning about
 the design, not on a proof.
 
+Survivor 20 was later caught (third run below); the reasoning above about it
+was wrong.
+
 Coverage was not rerun with the second bench. The longer test=hot_partition
 (about 17,800 clk_core cycles) has not been run at gate level.
+
+Third run
+=========
+
+The bench gained the phase ``wrap_late_pattern`` at the end of
+test=hot_partition, for every partition: commit crosses the end of the window
+and stops at slot 2 or 3, the rows up to slot 4 follow in the next cycle, and
+the row of slot 5 waits in its bank behind eleven rows of other partitions.
+The bitmap clears the passed flags one cycle late, so survivor 20 then commits
+past the unwritten slot 5 and the egress sends a stale row, which the row
+check reports. On a hand-edited copy of the RTL with mutant 20 the test failed
+on 5 of 5 seeds; the unmodified RTL passed. ``signoff run --only mutants`` on
+the RTL of commit 7255b01 with this bench:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 993 s
+           note: survivor 23 (all): rtl/commit.sv:52: u_commit.g_partition[7].upper_terms[46] stuck at 0 ...
+
+The full draw catches 29 of 30 (the other one proved equivalent) and the
+control draw 20 of 20. Coverage with this bench (``--only coverage``): 100% of
+607 lines and 99.6% of 261 branches; the branch not reached is the then-branch
+of ``rtl/reset_sync.sv`` line 22. test=hot_partition now runs 22,393 clk_core
+cycles under its 30,000-cycle watchdog.
+
+Survivor 23 was measured on a hand-edited copy with a probe bench that is not
+in the repository. It leaves uniform traffic unchanged, and with partition 7
+alone it lowers the rate only at long bursts, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - RTL
+     - Mutant 23
+   * - Partition 7 alone, bursts of 32
+     - 4.000 rows per cycle
+     - 4.000, latency 23 to 24 cycles
+   * - Partition 7 alone, bursts of 96
+     - 3.84
+     - 3.765
+   * - Partition 7 alone, bursts of 124
+     - 3.18
+     - 3.10
+
+The specification gives rates for uniform keys only and no latency bound, so
+no port check holds survivor 23. The same probe measured 3.76 rows per cycle
+on uniform keys at bursts of 96 (one seed, 8,000 cycles), below the 3.864 that
+the queue model gives for that burst length; this is listed as an open doubt.
+The new phase relies on exact pipeline timing, and nothing checks that it
+still reaches its case if latencies change.

@@ -2022,13 +2022,13 @@ module bilby_hpart_tb;
     end
   endfunction
 
-  // Seven other partitions whose next tags are steered into one bank
-  function automatic void steer_fillers(input int hot, input int bank, output int fillers [7]);
+  // Other partitions whose next tags are steered into one bank
+  function automatic void steer_fillers(input int hot, input int bank, input int count, output int fillers [11]);
     bit taken [16];
     for (int p = 0; p < 16; p++) begin
       taken[p] = (p == hot);
     end
-    for (int index = 0; index < 7; index++) begin
+    for (int index = 0; index < count; index++) begin
       int best;
       int best_distance;
       best          = -1;
@@ -2055,10 +2055,10 @@ module bilby_hpart_tb;
   // a stale row.
   task automatic late_write_pattern(input int hot);
     logic [31:0] keys [4];
-    int          fillers [7];
+    int          fillers [11];
     int          bank;
     bank = (gen_sequence[hot] + 3) % 8;
-    steer_fillers(hot, bank, fillers);
+    steer_fillers(hot, bank, 7, fillers);
     for (int lane = 0; lane < 4; lane++) begin
       keys[lane] = key_for(hot);
     end
@@ -2095,6 +2095,52 @@ module bilby_hpart_tb;
     align_partition(hot, 3);
     repeat (third_patterns) late_write_pattern(hot);
     push_last(0, 4'b0000);
+    wait_drain();
+  endtask
+
+  // Commit crosses the end of the window into slot 0 and stops at the landing
+  // slot (2 or 3), one cycle before the rows from there to slot 4 are written.
+  // The row of slot 5 waits behind eleven rows of other partitions in its
+  // bank, and the burst of four that ends at slot 5 must wait for it. The
+  // flags that commit has just passed are still set in that cycle, because the
+  // bitmap clears them one cycle late.
+  task automatic wrap_late_pattern(input int hot, input int landing);
+    logic [31:0] keys [4];
+    int          fillers [11];
+    int          after;
+    align_partition(hot, 2);
+    steer_fillers(hot, 5, 11, fillers);
+
+    // Hot rows up to four before the landing slot, then an idle gap
+    repeat ((landing + 124 - gen_sequence[hot] % 128) % 128) pack_row(hot);
+    pack_flush(0);
+
+    // Four rows up to the landing slot, then the rows from it to slot 4
+    for (int lane = 0; lane < 4; lane++) begin
+      keys[lane] = key_for(hot);
+    end
+    push_rows(keys, 4'hF, 1'b0, 12);
+    after = 5 - landing;
+    for (int lane = 0; lane < 4; lane++) begin
+      keys[lane] = key_for(hot);
+    end
+    push_rows(keys, 4'((1 << after) - 1), 1'b0, 0);
+
+    // Slot 5 behind eleven rows for its bank
+    for (int beat = 0; beat < 2; beat++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        keys[lane] = key_for(fillers[4 * beat + lane]);
+      end
+      push_rows(keys, 4'hF, 1'b0, 0);
+    end
+    for (int lane = 0; lane < 3; lane++) begin
+      keys[lane] = key_for(fillers[8 + lane]);
+    end
+    keys[3] = key_for(hot);
+    push_rows(keys, 4'hF, 1'b0, 0);
+
+    // The batch ends late, so that the flush does not delay the read
+    push_last(24, 4'b0000);
     wait_drain();
   endtask
 
@@ -2142,6 +2188,12 @@ module bilby_hpart_tb;
     ready_mode = ALWAYS;
     for (int partition = 0; partition < 16; partition++) begin
       late_writes(partition, 32, 8);
+    end
+
+    // Late rows just after the window wraps
+    for (int partition = 0; partition < 16; partition++) begin
+      wrap_late_pattern(partition, 2);
+      wrap_late_pattern(partition, 3);
     end
     finish_run();
   endtask
