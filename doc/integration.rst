@@ -113,8 +113,11 @@ the block's 21 mV.
 
 The block has full scan in 24 chains, by clock domain, as the specification
 gives in section 11. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, with
-``scan_en`` and ``test_mode`` held at 1 in ``shift`` and at 0 in ``func``. Only
-shift is timed.
+``scan_en`` and ``test_mode`` held at 1 in ``shift`` and at 0 in ``func``. The
+three resets must be held deasserted (high) through shift, since a reset pulse
+clears the chains, and the ``shift`` constraints hold them so. Only shift is
+timed, so capture cycles, and a reset driven by the tester in test mode, are
+not signed off.
 The macros are not in the chains, and their contents are lost in shift, because
 their gated clocks run while ``scan_en`` is high.
 

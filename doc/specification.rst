@@ -769,7 +769,7 @@ depth 5 would still fit in 21 chains and depth 6 would need another. The scan
 ports are ``scan_in[23:0]``, ``scan_out[23:0]``, ``scan_en`` and
 ``test_mode``. ``scan_out`` is tied low in the RTL until the chains are
 stitched. In ``shift`` all three clocks run at 100 MHz with ``scan_en`` and
-``test_mode`` held at 1. The clock gates are ASAP7 ICG cells whose SE pin is
+``test_mode`` held at 1 and the three resets held deasserted. The clock gates are ASAP7 ICG cells whose SE pin is
 driven by ``scan_en``, so every gated clock runs during shift. Only shift is
 timed.
 

@@ -29,12 +29,7 @@ foreach corner {ss ff} {
 }
 set setup_slack [sta::worst_slack -max -scene ss]
 set hold_slack  [sta::worst_slack -min -scene ff]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-    puts "eco: setup and hold met, the database passes unchanged"
-    file copy -force $results_dir/6_fill.odb $results_dir/6_eco.odb
-    exit
-}
-puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF, repairing" $setup_slack $hold_slack]
+puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF" $setup_slack $hold_slack]
 
 # ------------------------------------------------------------------------------
 # Threshold swaps
@@ -57,6 +52,106 @@ proc cell_state {block} {
 }
 set before [cell_state $block]
 
+# ------------------------------------------------------------------------------
+# Clock pins with a slow edge
+# ------------------------------------------------------------------------------
+
+proc pin_slew {pin scene} {
+    set vertex [lindex [$pin vertices] 0]
+    return [tcl::mathfunc::max [$vertex slew_scenes_string rise [list $scene] max 0 4] \
+                               [$vertex slew_scenes_string fall [list $scene] max 0 4]]
+}
+
+# The tree builder can hang a register on a branch net beside the next level
+# of buffers, where it sees a slow edge and an early arrival. Such a register
+# goes to the nearest buffer on its net, which puts it one level down. A
+# register on a leaf net gets its driver swapped to SLVT, which keeps the
+# wires. Returns the nets whose wires must be routed again.
+proc fix_clock_sinks {limit_ps} {
+    set block [ord::get_db_block]
+    set scene [sta::find_scene ss]
+    set touched {}
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        set register [sta::sta_to_db_inst [$pin instance]]
+        set iterm [$register findITerm [get_property $pin lib_pin_name]]
+        if {[[$register getMaster] isBlock]} {
+            continue
+        }
+        set slew [pin_slew $pin $scene]
+        if {$slew <= $limit_ps} {
+            continue
+        }
+        set net [$iterm getNet]
+        set origin [$register getLocation]
+        set driver ""
+        set nearest ""
+        set distance inf
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {[$other isOutputSignal]} {
+                set driver $inst
+                continue
+            }
+            if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output_term [$inst getFirstOutput]
+            if {$output_term eq "NULL"} {
+                continue
+            }
+            set output [$output_term getNet]
+            if {$output eq "NULL" || [llength [$output getITerms]] < 2} {
+                continue
+            }
+            set location [$inst getLocation]
+            set length [expr {abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1])}]
+            if {$length < $distance} {
+                set distance $length
+                set nearest $inst
+            }
+        }
+        if {$nearest ne ""} {
+            set leaf [[$nearest getFirstOutput] getNet]
+            $iterm disconnect
+            $iterm connect $leaf
+            lappend touched $net $leaf
+            puts [format "eco: %s at %.1f ps moved from %s to %s" $name $slew [$net getName] [$leaf getName]]
+        } elseif {$driver ne "" && [regexp {^(.*)_75t_(L|R)$} [[$driver getMaster] getName] -> base]} {
+            replace_cell [$driver getName] ${base}_75t_SL
+            puts [format "eco: %s at %.1f ps, driver %s to SLVT" $name $slew [$driver getName]]
+        } else {
+            puts [format "eco: %s at %.1f ps left as it is" $name $slew]
+        }
+    }
+    return [lsort -unique $touched]
+}
+set clock_nets {}
+if {$eco_clock_sinks} {
+    set clock_nets [fix_clock_sinks $eco_clock_slew_ps]
+}
+
+# Cells that drive a data pin on the given paths. Path objects do not outlive
+# a timing update, so the cells are collected before any swap.
+proc path_cells {paths} {
+    set cells {}
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                continue
+            }
+            lappend cells $inst
+        }
+    }
+    return [lsort -unique $cells]
+}
+
 # repair_timing -sequence vt_swap stops with a segmentation fault in the
 # global router's callback (grt::GlobalRouter::addDirtyNet) on this database,
 # so the cells of each failing path are swapped here, up to SLVT.
@@ -67,27 +162,13 @@ proc swap_failing_paths {passes} {
         set paths [find_timing_paths -path_delay max -group_path_count 400 \
             -endpoint_path_count 4 -slack_max $eco_setup_margin -sort_by_slack]
         set count 0
-        foreach path $paths {
-            foreach point [get_property $path points] {
-                set pin [get_property $point pin]
-                if {[get_property $pin direction] ne "output"} {
-                    continue
-                }
-                set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-                if {$inst eq "NULL"} {
-                    continue
-                }
-                set master [[$inst getMaster] getName]
-                if {[regexp $lvt_free $master] || ![regexp {^(.*)_75t_(L|R)$} $master -> base]} {
-                    continue
-                }
-                set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
-                if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-                    continue
-                }
-                replace_cell [$inst getName] ${base}_75t_SL
-                incr count
+        foreach inst [path_cells $paths] {
+            set master [[$inst getMaster] getName]
+            if {[regexp $lvt_free $master] || ![regexp {^(.*)_75t_(L|R)$} $master -> base]} {
+                continue
             }
+            replace_cell [$inst getName] ${base}_75t_SL
+            incr count
         }
         puts "eco: swap pass $pass, [llength $paths] paths, $count cells to SLVT"
         if {$count == 0} {
@@ -96,6 +177,39 @@ proc swap_failing_paths {passes} {
     }
 }
 swap_failing_paths $eco_swap_passes
+
+# Hold misses left by the moved clock pins and the faster cells are mended by
+# slower flavours on the failing paths (SLVT to LVT, LVT to RVT), the
+# launching flop included, since a scan path has no other cell. A swap that
+# costs setup is taken back.
+proc slow_hold_paths {passes} {
+    set lvt_free {^(ICG|DHL|DLL|TAPCELL|FILLER|DECAP)}
+    set slower {SL L L R}
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set paths [find_timing_paths -path_delay min -group_path_count 100 \
+            -endpoint_path_count 4 -slack_max 0 -sort_by_slack]
+        set count 0
+        foreach inst [path_cells $paths] {
+            set master [[$inst getMaster] getName]
+            if {[regexp $lvt_free $master] || ![regexp {^(.*)_75t_(SL|L)$} $master -> base flavour]} {
+                continue
+            }
+            replace_cell [$inst getName] ${base}_75t_[dict get $slower $flavour]
+            if {[sta::worst_slack -max -scene ss] < 0} {
+                replace_cell [$inst getName] $master
+                continue
+            }
+            incr count
+        }
+        puts "eco: hold pass $pass, [llength $paths] paths, $count cells slower"
+        if {$count == 0} {
+            break
+        }
+    }
+}
+if {[sta::worst_slack -min -scene ff] < 0} {
+    slow_hold_paths $eco_swap_passes
+}
 
 set swapped 0
 foreach inst [$block getInsts] {
@@ -113,10 +227,12 @@ set hold_slack  [sta::worst_slack -min -scene ff]
 puts [format "eco: %d threshold swaps, setup %.1f ps at SS, hold %.1f ps at FF" \
     $swapped $setup_slack $hold_slack]
 
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+set timing_met [expr {$setup_slack >= 0 && $hold_slack >= 0}]
+if {$timing_met && [llength $clock_nets] == 0} {
     write_db $results_dir/6_eco.odb
     set report [open $reports_dir/6_eco_route.txt w]
     puts $report [format "%-34s %9d" "threshold swaps" $swapped]
+    puts $report [format "%-34s %9d" "clock pins moved, nets" 0]
     puts $report [format "%-34s %9d" "cells new, resized or moved" 0]
     puts $report [format "%-34s %9d" "nets routed again" 0]
     close $report
@@ -127,36 +243,42 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
 # Repair with new and resized cells
 # ------------------------------------------------------------------------------
 
+# Note that the reroute below has not converged on this design: it stalls at
+# a few hundred spacing markers on M1 and M2, with or without moved cells.
+
 set before [cell_state $block]
 
 # The resizer is run before any global routing in this session. A fresh
 # session holds no global routes, and once global_route has run the resizer
 # builds the wiring of each net that it changes from them (RSZ-0074).
-remove_fillers
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
+if {!$timing_met} {
+    remove_fillers
+    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
 
-# Only new and resized cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        continue
+    # Only new and resized cells move in legalization
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            continue
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    set_placement_padding -global -left $place_pad_left -right $place_pad_right
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
+    check_placement -verbose
 }
-set_placement_padding -global -left $place_pad_left -right $place_pad_right
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Wires of every net on a new, resized or moved cell are routed again
-set touched {}
+# Wires of every moved clock pin's nets and of every net on a new, resized or
+# moved cell are routed again
+set touched $clock_nets
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -197,24 +319,29 @@ proc route_unwired {} {
         -congestion_report_file $reports_dir/6_eco_congestion.rpt
 }
 
-# A cell placed beside an untouched pin can leave that pin without an access
-# point (DRT-1231). The pin's net then loses its wires too and both routers
-# run again.
+# On the routed database the router can find no access point for pins of
+# untouched nets (DRT-1231), even with no cell moved. Those nets lose their
+# wires too and both routers run again.
 set_thread_count $::env(ROUTE_THREADS)
 for {set attempt 1} {1} {incr attempt} {
     route_unwired
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports_dir/6_eco_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $reports_dir/6_eco_drc.rpt -verbose 1 \
+        -droute_end_iter $eco_route_passes} message]
     set log [utl::teeStringEnd]
     if {!$failed} { break }
-    if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt >= $eco_route_attempts || [llength $pins] == 0} {
         error $message
     }
-    set iterm [$block findITerm $pin_name]
-    set net [$iterm getNet]
-    odb::dbWire_destroy [$net getWire]
-    lappend touched $net
-    puts "eco: [$net getName] is routed again for its pin $pin_name"
+    foreach {match pin_name} $pins {
+        set net [[$block findITerm $pin_name] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend touched $net
+        puts "eco: [$net getName] is routed again for its pin $pin_name"
+    }
 }
 set_thread_count $::env(THREADS)
 
@@ -225,6 +352,7 @@ fill_rows
 write_db $results_dir/6_eco.odb
 set report [open $reports_dir/6_eco_route.txt w]
 puts $report [format "%-34s %9d" "threshold swaps" $swapped]
+puts $report [format "%-34s %9d" "clock pins moved, nets" [llength $clock_nets]]
 puts $report [format "%-34s %9d" "cells new, resized or moved" $changed]
 puts $report [format "%-34s %9d" "nets routed again" [llength $touched]]
 puts $report [format "%-34s %9d" "detailed route violations" $violations]

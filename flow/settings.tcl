@@ -190,3 +190,10 @@ set eco_setup_margin     0
 set eco_hold_margin      5
 set eco_route_attempts   4
 set eco_swap_passes      6
+# Clock pin slew at SS above which the ECO moves or speeds a register's
+# clock. Sign-off allows 60 ps at TT, and SS reads 1.15 to 1.3 times TT.
+# The step is off, because the reroute of the moved clock pins did not
+# converge on R9 (376 markers, most of them M1 and M2 spacing).
+set eco_clock_sinks      0
+set eco_clock_slew_ps    70
+set eco_route_passes     20

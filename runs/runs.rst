@@ -107,11 +107,21 @@ from the frozen RTL.
      - r08_first_full_pass.rst
    * - R9
      - b3cbbf5
-     - global routing, narrow rail via stacks, drop estimate 19.57 mV
-     - -24.4 (global route)
-     - -394.4
-     - +8.0 (FF)
+     - detailed routing, narrow rail via stacks, drop estimate 19.57 mV
+     - -34.2 (routed, extracted)
+     - -804.0
+     - +3.3 (FF)
      - 0 (GRT)
-     - not run
+     - 0 (router)
      - 88,408 cells, 51.7%
      - r09_rail_vias.rst
+   * - R10
+     - fafbb77 and later (flow after routing)
+     - ECO, GDS, views, two full sign-off runs
+     - +18.9 (sign-off)
+     - 0
+     - +4.0 (FF, func)
+     - 0 (GRT)
+     - 0 (sign-off)
+     - 88,408 cells, 51.7%
+     - r10_signoff.rst

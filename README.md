@@ -8,80 +8,89 @@ a second 256-bit stream with the partition in TDEST. A 512-bit neighbour bus
 passes through on its own clock. The block is implemented flat on ASAP7 with the
 metal stack cut at M7, at 1.06 GHz, with 16 two-port slot memories.
 
-<img src="runs/r04_placement.png" width="240" alt="Placed layout: macro rows on the north and south edges, logic between them">
+<img src="runs/r10_routed.png" width="240" alt="Routed layout: macro rows on the north and south edges, logic between them">
 
 The design is **not signed off**. The RTL is frozen at commit 7255b01. The
-frozen design is placed, has its clock trees and is globally routed with no
-overflow (R8). Its detailed routing stalled at about 34,000 violations, which
-the grid's full-width via stacks under the M5 straps explain (R8), so no GDS
-and no full sign-off run exist yet. R9 repeats R8 with narrow via stacks,
-which give M3 43% more routing resource at global routing and end it with no
-overflow, -24.4 ps of setup at SS and +8.0 ps of hold at FF; its detailed
-routing has not been run.
+frozen design is routed with no violation, patched by threshold swaps, streamed
+to GDS and judged by two full sign-off runs (R10). The last verdict is given
+under Status. Two clock figures of one corner of the tree miss their limits
+and stand in signoff/pending.
 
 ## Targets and results
 
-Each figure names the run in [runs/](runs/runs.rst) that produced it. R8 is
-the frozen RTL; its timing is at global route, with estimated parasitics.
+Each figure names the run in [runs/](runs/runs.rst) that produced it. R10 is
+the routed design of R9 after the ECO, judged by `signoff run` (folder
+`build/signoff/r9`), with timing from extracted parasitics.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| clk_core, func, SS | 943 ps, 28 ps setup uncertainty | WNS -11.3 ps, TNS -84.2 ps (23 endpoints) at global route | R8 |
-| clk_cfg, clk_nb, func, SS | 1886 ps, 1000 ps | WNS +2.8 ps, +134.6 ps at global route | R8 |
-| shift mode, SS | 10 ns | WNS +4629 ps placed, ideal clocks | R8 |
-| hold, FF | 8 ps uncertainty (28 ps between clk_core and clk_cfg) | WNS +4.7 ps at global route, 6,865 hold buffers | R8 |
-| Port budgets, uncertainty, derates | limits file | `signoff --early`: sdc, constrained, exceptions pass | R7 |
-| Sustained throughput | at least 3.8 rows per cycle | 3.998 | R8 (bench on the frozen RTL) |
-| Peak throughput | 4.0 rows per cycle | 4.000 | R8 |
-| Bench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass: 100% lines, 99.6% branches, 28 of 30 and 20 of 20 | R8 |
-| Netlist checks | equivalence, structure, crossings, gate-level bench | pass on the globally routed netlist | R8 |
-| Size | about 50,000 cells, 16 macros | 77,808 cells at synthesis, 88,267 after the tree and hold repair, 16 macros (planned size corrected, DR-7) | R8 |
-| SLVT share | at most 32% of cells | 0.4% | R8 |
-| Utilization, aspect | 48% start, 1.3 | 48.1% at the floorplan, 51.7% after repair, 1.306 | R8 |
-| Grid track share | M7 at most 40%, M6 at most 25% | M7 39.5%, M6 21.3% | R5, `check_floorplan.py` |
-| Static IR drop | at most 3% per rail | estimate at the floorplan 19.45 mV (2.78%) VDD, 19.57 mV (2.80%) VSS on the R9 grid; sign-off's ir not run | R9 |
-| Pins | M4 and M5 | M5 north and south, M4 west and east | R7 |
-| Scan chains | at most 600 flops | 24 chains, longest 549; shift simulation passes on every chain | R7 |
-| Derived kit | no M8, M9, V7, V8 | removed by `flow/kit/derive_kit.py` | R3 |
-| Detailed routing | no violation | R8 stopped after three passes at 33,644 violations | R8 |
-| GDS | nothing above M7 | not built yet | - |
+| func, SS | 943 ps clk_core, 28 ps setup uncertainty | setup WNS +18.9 ps, TNS 0; hold +17.2 ps | R10 |
+| func, TT | | setup +142.5 ps, TNS 0; hold +9.4 ps | R10 |
+| func, FF | 8 ps hold uncertainty (28 ps between clk_core and clk_cfg) | setup +188.5 ps, TNS 0; hold +4.0 ps | R10 |
+| shift, SS / TT / FF | 10 ns | setup +4618 / +4711 / +4763 ps; hold -50.0 / -43.5 / -39.2 ps on the reset pins in the first run, all 36 slack items pass with the resets held in shift | R10 |
+| Clock slew at TT | at most 60 ps | 76.3 ps, 6 of 12,721 register clock pins over (pending) | R10 |
+| Port register skew | 47.2 ps of the clk_core mean | 73.8 ps at SS, 57.5 at TT, 47.9 at FF, one register (pending) | R10 |
+| Power | workload run at TT | 105.4 mW (slot macros 63.2 mW, clock 11.1 mW, leakage 2.2 mW) | R10 |
+| Static IR drop | at most 3% per rail | VDD 19.2 mV (2.74%), VSS 19.1 mV (2.73%), fed on M7 at the north and south edges | R10 |
+| DRC, LVS | no violation | DRC 0 in 68 drawn windows; LVS 0 opens, 0 shorts of 90,214 nets; router 0 | R10 |
+| Sustained throughput | at least 3.8 rows per cycle | 3.998 | R10 (bench on the frozen RTL) |
+| Peak throughput | 4.0 rows per cycle | 4.000 | R10 |
+| Bench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass: 100% lines, 99.6% branches, 29 of 30 and 20 of 20 | R10 |
+| Netlist checks | equivalence, structure, crossings, gate-level bench | pass on the final netlist | R10 |
+| Size | about 50,000 cells, 16 macros | 77,808 cells at synthesis, 88,408 placed (7,070 hold buffers), 16 macros (planned size corrected, DR-7) | R10 |
+| SLVT share | at most 32% of cells | 0.4% (321 cells) | R10 |
+| Utilization, aspect | 48% start, 1.3 | 51.7% of the core by sign-off, 1.306 | R10 |
+| Grid track share | M7 at most 40%, M6 at most 25% | M7 39.5%, M6 21.3% | R10, `check_floorplan.py` |
+| Pins | M4 and M5 | M5 north and south, M4 west and east | R10 |
+| Scan chains | at most 600 flops | 24 chains, longest 550; shift simulation passes on every chain | R10 |
+| Derived kit, GDS | no M8, M9, V7, V8 | removed by `flow/kit/derive_kit.py`; none in the GDS (`check_gds.py`) | R10 |
 
 ## Status
 
 Closed: the specification, interface and review table (doc/), the reference and
 Murphi models, the full-size RTL (frozen), the self-checking bench with its
 throughput figures and mutant bar, the derived kit, constraints for both modes
-with 20 ps of pin skew between clk_core and clk_cfg, the flow through global
-routing on the designed floorplan, the floorplan drop estimate within 3%, and
-the project's own checks (scan shift simulation, four-state reset simulation,
-outline, grid shares, SLVT share, pins, chains, clocks by domain and the GDS
-layers), each shown failing on a bad input by `make negatives`.
+with 20 ps of pin skew between clk_core and clk_cfg, the flow from the kit to
+the GDS and the hand-off views under make, and the project's own checks (scan
+shift simulation, four-state reset simulation, outline, grid shares, SLVT
+share, pins, chains, clocks by domain and the GDS layers), each shown failing
+on a bad input by `make negatives`. The project checks pass on the final
+database of R10.
 
-Open: detailed routing (R9 is the next attempt), the ECO stage on the routed
-database, the GDS, the hand-off views, the full sign-off run with power, drop,
-DRC and LVS, and the pending list that it will give. No row stands in
-signoff/pending yet, since no full sign-off run has been made. The fill, ECO,
-final, GDS and view stages have not run on this design yet.
+Open: two clock figures (signoff/pending). Two registers at the ingress hang
+on branch nets of their clock gate, which gives them a slow edge and an early
+arrival, and four lane 0 registers see 63 ps at TT. The ECO step that moves
+them to leaf nets and speeds the leaf buffers is in `flow/eco.tcl`, but its
+reroute stalled at 376 markers on R9 (R10, section 5), so it is switched off
+(`eco_clock_sinks`). The tree stage does not yet keep registers off branch
+nets, which is the real fix.
 
 Known weaknesses, found by reasoning or by probes and not yet resolved:
 
-- The first detailed route of R8 left 80,612 violations after its first pass
-  and 34,360 after its second, mostly shorts on M3 and end-of-line keep-outs
-  on M2. The M3 shorts are put down to the grid's via stacks (R8); the M2
-  keep-outs have no cause found yet.
-- clk_core registers spread over 99 ps at SS after the tree, and clock pin
-  slew reaches 82 ps at TT at four clk_nb registers on an earlier tree, above
-  the 60 ps that sign-off holds ASAP7 to.
+- The ECO's general repair (new and resized cells, then a reroute) stalled at
+  161 M1 and M2 spacing markers on a trial copy, and the reroute of a few nets
+  makes the router lose pin access on untouched scan enable nets (DRT-1231).
+  Only the threshold-swap path of the ECO is proven on this design.
+- repair_timing -sequence vt_swap crashes in the global router's callback, so
+  the ECO swaps cells by its own loop.
+- clk_core registers spread over 101 ps at SS after the tree.
+- The scan shift constraints hold the resets deasserted, so capture cycles and
+  a reset driven by the tester in test mode are not signed off.
 - The Murphi models were written beside the RTL, not before it, and they clear
   a bitmap bit as commit passes it, one cycle earlier than the RTL does.
-- Two mutants in commit's look-ahead (commit.sv line 52) survive the bench.
-- The drop estimate meets 3% only because the solver joins each macro's supply
-  pins into one node; with the macros cut from the grid it reads 26.4 mV.
+- One mutant in commit's look-ahead (commit.sv line 52, partition 7) survives
+  the bench. It only lowers the rate of a single partition at long bursts, and
+  the specification gives no bound that a port check could hold.
+- A probe measured 3.76 rows per cycle on uniform keys at bursts of 96 (one
+  seed), below the 3.864 that the queue model gives there.
+- The drop estimate at the floorplan joins each macro's supply pins into one
+  node; sign-off's ir check, which reads the routed grid, gives 2.74%.
 - Each of the 1,024 macro mask pins, tied high, has its own tie cell.
-- The clk_cfg root delay chain names each buffer and its net alike; the final
-  stage renames the nets before the views are written.
+- The clk_cfg root delay chain names each buffer and its net alike; the ECO
+  and final stages rename the nets before parasitics or views are written.
 - `flow/place.tcl` and `flow/helpers.tcl` count cells by flavour with the same
   loop.
+- DRC draws 68 of the die's 336 windows per run.
 
 ## Building
 
