@@ -163,8 +163,24 @@ been written.
 6. Second sign-off run
 ======================
 
-A full run on the database of section 2 with the shift constraints of section
-4 and the pending rows for the clock figures (folder ``build/signoff/r9b``).
+``signoff run signoff/bilby_hpart.toml -D build=build/r9 -j 6 --record``
+(folder ``build/signoff/r9b``) judged the same database with the shift
+constraints of section 4 and the two clock rows of ``signoff/pending`` (their
+reasons were reworded after the run, with the same keys).
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 941 s
+   OPEN  clocks       17 of 22 items passed, 2181 s
+     fail port_skew/func/SS/clk_core: 0.073759 ns (at most 0.04715), u_ingress.input_last_reg/CLK at 0.2891, mean 0.3628
+     fail slew/func/TT: 76.266 ps (at most 60), u_ingress.input_last_reg/CLK; 6 of 12721 pins over
+   SIGNOFF OPEN bilby_hpart (not signed off): 27 passed; open: clocks
+
+Every other check passed again, with the figures of section 3 for func. In
+shift the worst setup is now +6.99 ns at SS, +7.12 ns at TT and +7.17 ns at
+FF, and the worst hold +17.2 ps, +9.4 ps and +4.0 ps (scan paths, the same as
+in func). Setup TNS is 0 in every mode and corner. The recorded figures are
+in ``runs/signoff.csv``.
 
 7. Project checks
 =================
@@ -175,3 +191,11 @@ chains, 12,721 flops, longest 550, 678 shift cycles of a stream with both
 values and both transitions), the four-state reset simulation, the layout targets (utilization 51.2%,
 aspect 1.306, pins on M5 north and south and M4 west and east, M6 grid tracks
 21.3%, M7 39.5%, SLVT 0.4%), the clock targets and the GDS layer check.
+
+``make negatives BUILD=build/r9`` then fed each check its bad inputs: the four
+simulation cases (a broken chain list, a missing netlist, no core reset, a
+missing bench) and 24 layout cases (among them M6 and M7 strap shares over
+their caps, an SLVT share of 39.4%, pins on the wrong side or layer, a cut
+and a joined chain, a chain ending on a synchronizer's first stage, an SE pin
+off ``scan_en``, M8 shapes in the GDS, and missing or empty inputs) were each
+rejected, with exit 1 for a miss and exit 2 for an input that cannot be read.

@@ -5,8 +5,8 @@ bilby_hpart,cell_area_um2,11666.2
 bilby_hpart,core_area_um2,31576.8
 bilby_hpart,die_area_um2,33144.4
 bilby_hpart,excepted_endpoints,12
-bilby_hpart,exceptions,8
-bilby_hpart,hold_slack_ns,-0.050042
+bilby_hpart,exceptions,9
+bilby_hpart,hold_slack_ns,0.00396
 bilby_hpart,max_delays_ns,3.829
 bilby_hpart,period_ns,0.943
 bilby_hpart,power_mw,105.382

@@ -12,22 +12,24 @@ metal stack cut at M7, at 1.06 GHz, with 16 two-port slot memories.
 
 The design is **not signed off**. The RTL is frozen at commit 7255b01. The
 frozen design is routed with no violation, patched by threshold swaps, streamed
-to GDS and judged by two full sign-off runs (R10). The last verdict is given
-under Status. Two clock figures of one corner of the tree miss their limits
-and stand in signoff/pending.
+to GDS and judged by two full sign-off runs (R10). The last run's verdict is
+SIGNOFF OPEN: 27 checks pass, and the clocks check misses on port register
+skew and clock pin slew, caused by registers that the tree builder hung on
+branch nets. Both items stand in signoff/pending.
 
 ## Targets and results
 
 Each figure names the run in [runs/](runs/runs.rst) that produced it. R10 is
-the routed design of R9 after the ECO, judged by `signoff run` (folder
-`build/signoff/r9`), with timing from extracted parasitics.
+the routed design of R9 after the ECO, judged by `signoff run` (folders
+`build/signoff/r9` and `build/signoff/r9b`, the second recorded in
+runs/signoff.csv), with timing from extracted parasitics.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | func, SS | 943 ps clk_core, 28 ps setup uncertainty | setup WNS +18.9 ps, TNS 0; hold +17.2 ps | R10 |
 | func, TT | | setup +142.5 ps, TNS 0; hold +9.4 ps | R10 |
 | func, FF | 8 ps hold uncertainty (28 ps between clk_core and clk_cfg) | setup +188.5 ps, TNS 0; hold +4.0 ps | R10 |
-| shift, SS / TT / FF | 10 ns | setup +4618 / +4711 / +4763 ps; hold -50.0 / -43.5 / -39.2 ps on the reset pins in the first run, all 36 slack items pass with the resets held in shift | R10 |
+| shift, SS / TT / FF | 10 ns | setup +6992 / +7115 / +7171 ps; hold +17.2 / +9.4 / +4.0 ps, with the resets held deasserted (the first run, without that, missed hold by 50 ps on the reset pins) | R10 |
 | Clock slew at TT | at most 60 ps | 76.3 ps, 6 of 12,721 register clock pins over (pending) | R10 |
 | Port register skew | 47.2 ps of the clk_core mean | 73.8 ps at SS, 57.5 at TT, 47.9 at FF, one register (pending) | R10 |
 | Power | workload run at TT | 105.4 mW (slot macros 63.2 mW, clock 11.1 mW, leakage 2.2 mW) | R10 |
