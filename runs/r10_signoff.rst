@@ -145,9 +145,14 @@ so those nets were routed again too. The first pass left 463 markers, and
 passes 2 to 6 stayed at 376, of which 295 are metal spacing on M1 and M2 and
 38 shorts on M5. The run was stopped there, and the step is off
 (``eco_clock_sinks`` in ``flow/settings.tcl``), so the shipped database is the
-one of section 2. The cause of the M1 and M2 markers was not found: the DRC
-report of the stopped run was never written, and the markers come both with
-moved cells (section 1) and without them. The real fix belongs in the tree
+one of section 2. A diagnostic rerun of the step with one router pass after the first
+(scratch settings, not committed) wrote the DRC report: of 272 markers, 231
+are metal spacing, and nearly all of them lie between supply rails and the
+wires of clock nets that the ECO did not touch (the clk_nb root delay chain,
+clk_nb_regs, clock gate subtrees). Those nets carry the tree's non-default
+rule, which sign-off does not judge ("nets with a non-default rule were held
+to the LEF's spacing"). The likely fix, not yet tried, is to take the rule off
+the clock nets in the ECO session before routing. The real fix belongs in the tree
 stage, which should keep registers off branch nets before routing; it has not
 been written.
 

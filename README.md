@@ -72,7 +72,10 @@ Known weaknesses, found by reasoning or by probes and not yet resolved:
 - The ECO's general repair (new and resized cells, then a reroute) stalled at
   161 M1 and M2 spacing markers on a trial copy, and the reroute of a few nets
   makes the router lose pin access on untouched scan enable nets (DRT-1231).
-  Only the threshold-swap path of the ECO is proven on this design.
+  The markers lie between supply rails and untouched clock nets that carry
+  the tree's non-default rule (R10, section 5); taking the rule off before
+  the ECO's route has not been tried. Only the threshold-swap path of the ECO
+  is proven on this design.
 - repair_timing -sequence vt_swap crashes in the global router's callback, so
   the ECO swaps cells by its own loop.
 - clk_core registers spread over 101 ps at SS after the tree.
