@@ -87,3 +87,12 @@ min    = 3.8
 [[goal]]
 figure = "bench_peak_rows_per_cycle"
 min    = 4.0
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze: core 155.52 x 203.04 um at 48% utilization and
+# an aspect of 1.3, with a 2.16 um margin, gives a die of 159.84 x 207.36 um
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 33145
