@@ -61,9 +61,9 @@ plusargs.
        bank.
      - high if built
      - A valid bit per lane in the S4 skid, so rows enter their queues over as
-       many cycles as needed and every depth from 2 to 8 works. Depth 4 in use,
-       since depth 3 gives 3.696 rows per cycle in the queue model and depth 4
-       gives 3.957.
+       many cycles as needed and every depth from 2 to 8 works. Depth 4 in use.
+       The corrected queue model gives 3.955 rows per cycle at depth 3 and
+       3.996 at depth 4, so depth 3 would also meet the sustained figure.
      - ``+test=one_bank``, the queue model at depths 2 to 8 (specification,
        section 5.2), ``+test=workload`` at depth 4 with 3.998 rows per cycle
        (runs/r01_bench.rst)

@@ -217,8 +217,9 @@ The depth ``BANK_QUEUE_DEPTH`` is a top-level parameter, and the RTL works at
 every depth from 2 to 8. Each step of depth adds 8 x 72 = 576 flops and about
 4,700 cells in synthesis. The depth was to be set after the first synthesis to
 the value in 4 to 8 nearest 50,000 placed cells. Depth 4 already lies above
-that (section 12.1), so the depth stays at 4, the smallest that meets the
-sustained figure, and the planned size is corrected instead.
+that (section 12.1), so the depth stays at 4 and the planned size is corrected
+instead. Depth 3 also meets the sustained figure at a burst length of 32, as
+the following table shows, but the RTL is frozen at depth 4.
 
 The sustained rate was computed with the queue model
 (``python3 model/bilby_model.py sizing``, part of ``make model``) over 50,000
@@ -237,10 +238,10 @@ rate at the ingress against the depth, at a burst length of 32.
      - 5
      - 6 to 8
    * - Rows per cycle
-     - 2.880
-     - 3.696
-     - 3.957
+     - 3.639
+     - 3.955
      - 3.996
+     - 4.000
      - 4.000
 
 At depth 4 the rate falls with long bursts, because a partition holds more of
@@ -259,23 +260,113 @@ of 96 and missed from 100 up.
      - 100
      - 124
    * - Rows per cycle
-     - 3.956 to 3.957
-     - 3.864
-     - 3.787
-     - 3.062
+     - 3.992 to 3.996
+     - 3.877
+     - 3.795
+     - 3.048
 
 At a burst length of 128, which the register refuses (section 7.3), the model
 hangs in each of three runs of 20,000 cycles with different seeds. From cycle
-563, 1,273 and 1,285 the window test holds S3 for the 2,000 cycles that the
+561, 1,261 and 1,281 the window test holds S3 for the 2,000 cycles that the
 model counts as a hang. At 124 none of the three runs hangs.
+
+Over a few thousand cycles the rate at long bursts depends strongly on the
+keys. At a burst length of 96, after 2,000 cycles of warm-up, windows of 8,000
+cycles of the rate keys below (seeds 1 to 5) range from 3.610 to 3.961 rows
+per cycle, and windows of 1,000 cycles from 3.16 to 4.00. A short run with one
+seed therefore does not measure the sustained figure.
 
 On the RTL at depth 4, the bench run ``+test=workload`` measures 3.998 rows per
 cycle sustained and 4.000 peak at a burst length of 32 (runs/r01_bench.rst).
-The queue model reads a little low against the RTL, because its bank queues
-give no room for an entry that leaves in the same cycle. It also returns an
-output credit when a beat enters the output register, one cycle earlier than
-the RTL (section 7.1), so it runs at full rate with five credits where the RTL
-needs six.
+
+The queue model follows the RTL cycle by cycle in every loop that sets the
+rate. A bank queue counts the entry that leaves its head in a cycle as room
+for that cycle (section 5.1). The scheduler sees registered candidates, one
+cycle old, and a chosen burst passes through the next-burst register before it
+becomes the current burst (section 7.1). The model's output queue returns a
+credit when a beat enters the output register, one cycle earlier than the RTL,
+so it runs at full rate with five credits where the RTL needs six. An earlier
+model chose into the current burst directly and gave a queue no room for its
+leaving entry. It read 3.957 rows per cycle at depth 4 and 3.696 at depth 3,
+and 4.000 for one partition alone at a burst length of 96, where the RTL takes
+3.840. When the next burst of a partition becomes eligible only in the last
+beat of its current burst, the RTL chooses it in that cycle, and it becomes the
+current burst through the next-burst register one cycle later. One idle cycle
+then follows the burst at the egress. A partition alone at bursts longer than
+half the window is always in this case, because its window cannot hold two
+bursts.
+
+The bench run ``+test=hot_partition`` ends with rate phases that hold the RTL
+to bounds from the queue model. Each phase starts from a core reset, so the
+design starts where the model does, and the egress is always ready. Phases of
+uniform keys run at burst lengths of 32, 64, 96 and 124, each with the key
+seeds 1 to 5, for 500 cycles of warm-up and 1,500 measured cycles. Key n of
+seed s is the final mix of MurmurHash3 over ``{s[7:0], n[23:0]}`` (function
+``rate_key`` in the model and the bench). The rows taken at the ingress port
+give the total rate, pooled over the five seeds, and the rows sent per TDEST
+give the rate of each partition. In the last phases each partition in turn
+takes every row at a burst length of 96. A first batch of three rows, flushed
+and drained, leaves its commit pointer at the last slot of a group, so that
+every commit step reads all three look-ahead flags of the next group. These
+phases run 200 cycles of warm-up and 600 measured cycles.
+
+The bounds come from ``python3 model/bilby_model.py rates``, which runs the
+same phases with the same keys, counts rows at the same ports and measures the
+same cycles. On the RTL of the freeze it gives each figure of the bench to the
+third decimal, for every seed and partition. The following table gives the
+model's figures and the bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Phases
+     - Total, model
+     - Total, bound
+     - Lowest partition, model
+     - Partition bound
+   * - Uniform, burst 32
+     - 3.998
+     - 3.958
+     - 0.235
+     - 0.230
+   * - Uniform, burst 64
+     - 3.998
+     - 3.958
+     - 0.230
+     - 0.221
+   * - Uniform, burst 96
+     - 2.991
+     - 2.961
+     - 0.166
+     - 0.153
+   * - Uniform, burst 124
+     - 2.458
+     - 2.433
+     - 0.149
+     - 0.132
+   * - One partition alone, burst 96
+     - 3.840
+     - 3.801
+     -
+     -
+
+The totals are bounded 1% below the model. The model matches the bench
+exactly, so the margin covers no spread of samples. It lies above a shift of a
+beat or two in a window (0.2%) and below the smallest known fault. A
+commit step one slot short at a single group of one partition (the look-ahead
+flag of slot 65 of partition 7 read as clear) lowers that partition alone to 3.767 rows per cycle,
+1.9% below the model, and the check fails. A partition's count in a window
+moves by a whole burst when a burst ends just before or after the window's
+end, so the partition bounds lie one burst length over the 7,500 pooled
+cycles below the model's lowest partition.
+
+The phases start from reset, so at burst lengths of 96 and 124 they include
+the start-up, in which all partitions fill their windows together. Their
+figures therefore lie below the sustained rates above. Over 50,000 cycles
+after 2,000 of warm-up, the keys of seeds 1 and 2 give 3.858 and 3.821 rows
+per cycle at 96 and 3.077 and 3.017 at 124, in the model and on the RTL alike
+(runs/r02_mutants.rst).
 
 
 6. Slot memory and ordering
@@ -527,9 +618,10 @@ The scheduler keeps an issue pointer per partition, ``issue[p]``, which is
 ``read[p]`` plus the rows of every burst already chosen for p. A partition is
 eligible when ``commit[p] - issue[p]`` is at least the burst length. Eligible
 partitions are served round robin. The next burst is chosen during the current
-one, so bursts follow each other without an idle cycle, and because
-eligibility counts from the issue pointer, a burst chosen ahead never reaches
-past ``commit[p]``.
+one, so bursts normally follow each other without an idle cycle. A partition
+whose next burst becomes eligible only in the last beat of its current burst
+leaves one idle cycle after it (section 5.2). Because eligibility counts from
+the issue pointer, a burst chosen ahead never reaches past ``commit[p]``.
 
 A burst is ceil(n/4) beats of up to four rows of one partition, with TDEST set
 to the partition and TLAST on its last beat. A normal burst carries exactly the

@@ -322,6 +322,63 @@ class UniformSource:
         self.current = None
 
 
+def rate_key(seed, index):
+    """Key of the rate runs, shared with the testbench: the final mix of
+    MurmurHash3 over the seed in bits 31:24 and the row index below."""
+    value = (seed & 0xFF) << 24 | index & 0xFFFFFF
+    value ^= value >> 16
+    value = value * 0x85EBCA6B & MASK_32
+    value ^= value >> 13
+    value = value * 0xC2B2AE35 & MASK_32
+    value ^= value >> 16
+    return value
+
+
+class RateSource(UniformSource):
+    """Always valid, four rows with keys from rate_key, no TLAST."""
+
+    def __init__(self, seed):
+        super().__init__(seed)
+        self.seed = seed
+
+    def peek(self, cycle):
+        if self.current is None:
+            rows = [(self.row_id + lane + 1) << 32 | rate_key(self.seed, self.row_id + lane)
+                    for lane in range(LANES)]
+            self.row_id += LANES
+            self.current = (rows, False)
+        return self.current
+
+
+class SoloSource:
+    """Always valid, four rows a beat, all in one partition."""
+
+    def __init__(self, partition, seed=DEFAULT_SEED, count=DEFAULT_COUNT):
+        self.key = partition_key(partition, seed, count)
+        self.row_id = 0
+        self.current = None
+
+    def peek(self, cycle):
+        if self.current is None:
+            rows = []
+            for _ in range(LANES):
+                rows.append(self.row_id << 32 | self.key)
+                self.row_id += 1
+            self.current = (rows, False)
+        return self.current
+
+    def take(self):
+        self.current = None
+
+
+def partition_key(partition, seed=DEFAULT_SEED, count=DEFAULT_COUNT):
+    seed_term = crc_shift(seed)
+    key = 0
+    while row_partition(seed_term, count, key) != partition:
+        key += 1
+    return key
+
+
 class ListSource:
     """Beats from a list, with random valid gaps."""
 
@@ -397,6 +454,10 @@ class QueueModel:
         self.read_tag = [0] * PARTITIONS
         self.output_tag = [0] * PARTITIONS
         self.round_robin = 0
+        self.candidate_ready = [False] * PARTITIONS
+        self.candidate_rows = [0] * PARTITIONS
+        self.candidate_user = [False] * PARTITIONS
+        self.length_before = burst_length
         self.burst = None
         self.next_burst = None
         self.pending = [False] * PARTITIONS
@@ -413,8 +474,10 @@ class QueueModel:
         self.output = []
 
         # figures
+        self.rows_taken = 0
         self.rows_accepted = 0
         self.rows_sent = 0
+        self.sent_by_partition = [0] * PARTITIONS
         self.stall_run = 0
         self.stall_cycles = 0
 
@@ -448,6 +511,7 @@ class QueueModel:
                 beat = self.output_register
                 self.output.append(beat)
                 self.rows_sent += len(beat.rows)
+                self.sent_by_partition[beat.partition] += len(beat.rows)
                 self.output_register = None
         if self.output_register is None and self.output_queue:
             self.output_register = self.output_queue.popleft()
@@ -502,7 +566,7 @@ class QueueModel:
         # skid to bank queues, lower lanes first
         if self.skid:
             head = self.skid[0]
-            room = [self.depth - length for length in queue_lengths]
+            room = [self.depth - max(length - 1, 0) for length in queue_lengths]
             if self.whole_beat:
                 need = [0] * BANKS
                 for item in head:
@@ -560,6 +624,7 @@ class QueueModel:
                 if not self.batch_open:
                     self.batch_settings = self.registers.settings()
                 self.ingress.append((rows, last, self.batch_settings))
+                self.rows_taken += sum(row is not None for row in rows)
                 self.source.take()
                 self.batch_open = not last
             else:
@@ -630,7 +695,7 @@ class QueueModel:
         commit = self.commit
 
         # issue one beat of the current burst
-        promote = False
+        current_open = False
         burst = self.burst
         if burst is not None and self.credits > 0:
             partition, remaining, user = burst
@@ -641,7 +706,7 @@ class QueueModel:
             self.read_tag[partition] += count
             self.credits -= 1
             if last:
-                promote = True
+                current_open = True
                 if user:
                     self.user_owed.discard(partition)
                     if not self.user_owed and not any(self.pending):
@@ -649,18 +714,26 @@ class QueueModel:
             else:
                 self.burst = (partition, remaining - count, user)
         elif burst is None:
-            promote = True
+            current_open = True
 
-        # choose the next burst during the current one
-        if promote:
+        # choice from the registered candidates, then the next candidates
+        chosen = None
+        if self.next_burst is None or current_open:
+            chosen = self.choose()
+        self.update_candidates(commit, read_before, chosen)
+        if chosen is not None:
+            partition, length, user = chosen
+            self.issue[partition] = (self.issue[partition] + length) % POINTER_MODULUS
+            if user:
+                self.pending[partition] = False
+
+        # The choice goes to the next-burst register, and reaches the current
+        # burst only in the following cycle.
+        if current_open:
             self.burst = self.next_burst
             self.next_burst = None
-        if self.next_burst is None:
-            chosen = self.choose(commit, read_before)
-            if self.burst is None:
-                self.burst = chosen
-            else:
-                self.next_burst = chosen
+        if chosen is not None:
+            self.next_burst = chosen
 
         # flush marks from the tag assigner
         if flush is not None:
@@ -672,30 +745,41 @@ class QueueModel:
                 self.mark[partition] = marks[partition]
                 self.user_owed.add(partition)
             self.flush_burst = burst_length
+        self.length_before = self.current_burst
 
-    def choose(self, commit, read_before):
+    def choose(self):
         for offset in range(PARTITIONS):
             partition = (self.round_robin + offset) % PARTITIONS
-            issue = self.issue[partition]
-            ready = (commit[partition] - issue) % POINTER_MODULUS
-            if self.pending[partition]:
-                left = (self.mark[partition] - issue) % POINTER_MODULUS
-                length = min(self.flush_burst, left)
-                if ready < length:
-                    continue
-                user = length == left
-                self.pending[partition] = not user
-            else:
-                length = self.current_burst
-                if self.from_read:
-                    ready = (commit[partition] - read_before[partition]) % POINTER_MODULUS
-                if ready < length:
-                    continue
-                user = False
-            self.issue[partition] = (issue + length) % POINTER_MODULUS
-            self.round_robin = (partition + 1) % PARTITIONS
-            return (partition, length, user)
+            if self.candidate_ready[partition]:
+                self.round_robin = (partition + 1) % PARTITIONS
+                return (partition, self.candidate_rows[partition], self.candidate_user[partition])
         return None
+
+    def update_candidates(self, commit, read_before, chosen):
+        """Candidates are registered, so a choice sees them one cycle old. The
+        chosen partition's candidate is formed as if its issue pointer had
+        already moved by a burst."""
+        for partition in range(PARTITIONS):
+            issue = self.issue[partition]
+            if self.from_read:
+                issue = read_before[partition]
+            available = (commit[partition] - issue) % POINTER_MODULUS
+            if self.pending[partition]:
+                left = (self.mark[partition] - self.issue[partition]) % POINTER_MODULUS
+                final = left <= self.flush_burst
+                rows = left if final else self.flush_burst
+                ready = available >= rows
+                user = final
+            else:
+                rows = self.current_burst
+                ready = available >= rows
+                user = False
+            if chosen is not None and chosen[0] == partition:
+                ready = (not self.pending[partition]
+                         and available >= self.length_before + self.current_burst)
+            self.candidate_ready[partition] = ready
+            self.candidate_rows[partition] = rows
+            self.candidate_user[partition] = user
 
     # --------------------------------------------------------------------------
     # Slot bank read side
@@ -735,6 +819,7 @@ class QueueModel:
                 and not self.skid and not any(self.queues)
                 and all(entry is None for entry in self.write_register)
                 and self.burst is None and self.next_burst is None
+                and not any(self.candidate_ready) and not any(self.pending)
                 and all(entry is None for entry in self.read_pipe)
                 and not self.output_queue and self.output_register is None)
 
@@ -831,6 +916,121 @@ def command_sizing(options):
     if failed:
         print("SIZING FAIL: burst length 128 must hang and 124 must not")
         return 1
+    return 0
+
+# ------------------------------------------------------------------------------
+# Rates of the bench's rate phases
+# ------------------------------------------------------------------------------
+
+RATE_BURSTS  = (32, 64, 96, 124)
+RATE_SEEDS   = (1, 2, 3, 4, 5)
+PREFIX_LIMIT = 5000
+
+
+def rate_run(arguments):
+    """One rate phase as the bench runs it: from reset, an optional first
+    batch of prefix rows in one partition that is flushed and drained, then
+    warmup and measured cycles of a stream that never pauses. Returns the
+    rows taken at the ingress and the rows sent per partition in the
+    measured cycles."""
+    burst_length, seed, partition, prefix, warmup, cycles = arguments
+    if partition is None:
+        source = RateSource(seed)
+    else:
+        source = SoloSource(partition)
+    model = QueueModel(burst_length=burst_length, source=source)
+
+    if prefix:
+        key = partition_key(partition)
+        beats = []
+        for start in range(0, prefix, LANES):
+            beats.append(([key if start + lane < prefix else None for lane in range(LANES)], False))
+        beats.append(([None] * LANES, True))
+        model.source = ListSource(beats, 0.0, seed)
+        for _ in range(PREFIX_LIMIT):
+            model.step()
+            if not model.source.beats and model.idle():
+                break
+        else:
+            raise ProtocolError("prefix of %d rows did not drain" % prefix)
+        model.source = source
+
+    for _ in range(warmup):
+        model.step()
+    rows_in = model.rows_taken
+    sent = list(model.sent_by_partition)
+    for _ in range(cycles):
+        model.step()
+    return (model.rows_taken - rows_in,
+            [model.sent_by_partition[index] - sent[index] for index in range(PARTITIONS)])
+
+
+def floor_3(value):
+    return int(value * 1000) / 1000
+
+
+def command_rates(options):
+    start = time.time()
+    # The bench takes its first beat at the second edge of a stream and counts
+    # from the edge after the warmup, so the model warms up one cycle less.
+    warmup = options.warmup - 1
+    solo_warmup = options.solo_warmup - 1
+    jobs = [(length, seed, None, 0, warmup, options.cycles)
+            for length in options.bursts for seed in options.seeds]
+    solo_jobs = [(options.solo_burst, 0, partition, options.solo_prefix, solo_warmup,
+                  options.solo_cycles) for partition in range(PARTITIONS)]
+    jobs += solo_jobs
+    results = dict(zip(jobs, run_pool(rate_run, jobs, options.threads)))
+    keep = 1 - options.margin / 100
+
+    print("Rates of the bench's phases, %d cycles after %d, margin %.1f%%"
+          % (options.cycles, options.warmup, options.margin))
+    print()
+    print("Uniform keys, rows per cycle at the ingress")
+    print()
+    print("Burst  " + "".join("  Seed %d" % seed for seed in options.seeds) + "   Pooled   Bound")
+    bounds = {}
+    for length in options.bursts:
+        rates = []
+        rows = 0
+        for seed in options.seeds:
+            taken, _ = results[(length, seed, None, 0, warmup, options.cycles)]
+            rates.append(taken / options.cycles)
+            rows += taken
+        pooled = rows / (options.cycles * len(options.seeds))
+        bounds[length] = floor_3(pooled * keep)
+        print("%5d  " % length + "".join("%8.3f" % rate for rate in rates)
+              + "%9.3f%8.3f" % (pooled, bounds[length]))
+
+    print()
+    # A burst cut by the end of a window moves one partition's count by up to
+    # a burst length, so that is the margin of the partition bound.
+    print("Uniform keys, rows per cycle sent per partition, pooled over the seeds")
+    print()
+    print("Burst  Partition 0 to 15" + " " * 99 + "Lowest   Bound")
+    for length in options.bursts:
+        sent = [0] * PARTITIONS
+        for seed in options.seeds:
+            _, rows = results[(length, seed, None, 0, warmup, options.cycles)]
+            for partition in range(PARTITIONS):
+                sent[partition] += rows[partition]
+        pooled_cycles = options.cycles * len(options.seeds)
+        rates = [rows / pooled_cycles for rows in sent]
+        lowest = min(rates)
+        print("%5d  " % length + "".join("%7.3f" % rate for rate in rates)
+              + "%8.3f%8.3f" % (lowest, floor_3(lowest - length / pooled_cycles)))
+
+    print()
+    print("One partition alone, burst length %d, first batch of %d rows, %d cycles after %d"
+          % (options.solo_burst, options.solo_prefix, options.solo_cycles, options.solo_warmup))
+    print()
+    print("Partition  Ingress   Bound")
+    for partition, job in enumerate(solo_jobs):
+        taken, _ = results[job]
+        rate = taken / options.solo_cycles
+        print("%9d  %7.3f %7.3f" % (partition, rate, floor_3(rate * keep)))
+    print()
+    print("Elapsed %.1f s" % (time.time() - start))
     return 0
 
 # ------------------------------------------------------------------------------
@@ -1054,6 +1254,9 @@ def command_selftest(options):
     check(hang_cycle(32, 1, 6000, depth=3, whole_beat=True) is not None,
           "whole-beat enqueue at depth 3 must hang")
     check(hang_cycle(32, 1, 4000, depth=2) is None, "per-lane enqueue at depth 2 must not hang")
+    # A partition alone at bursts of 96 idles one egress cycle per burst
+    taken, _ = rate_run((96, 0, 7, 3, 199, 600))
+    check(taken == 600 * 96 * 4 // 100, "partition alone at bursts of 96: %d rows in 600 cycles" % taken)
     broken = QueueModel(from_read=True, stop_on_error=False)
     for _ in range(5000):
         broken.step()
@@ -1086,9 +1289,23 @@ def main():
     sizing.add_argument("--seed", type=int, default=1)
     sizing.add_argument("--threads", type=int, default=4)
 
+    rates = commands.add_parser("rates", help="rates and bounds of the bench's rate phases")
+    rates.add_argument("--bursts", type=int, nargs="+", default=list(RATE_BURSTS))
+    rates.add_argument("--seeds", type=int, nargs="+", default=list(RATE_SEEDS))
+    rates.add_argument("--warmup", type=int, default=500)
+    rates.add_argument("--cycles", type=int, default=1500)
+    rates.add_argument("--solo-burst", type=int, default=96)
+    rates.add_argument("--solo-prefix", type=int, default=3)
+    rates.add_argument("--solo-warmup", type=int, default=200)
+    rates.add_argument("--solo-cycles", type=int, default=600)
+    rates.add_argument("--margin", type=float, default=1.0, help="percent below the model")
+    rates.add_argument("--threads", type=int, default=4)
+
     options = parser.parse_args()
     if options.command == "selftest":
         return command_selftest(options)
+    if options.command == "rates":
+        return command_rates(options)
     return command_sizing(options)
 
 

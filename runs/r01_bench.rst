@@ -37,4 +37,6 @@ Not checked here
 ================
 
 Gate-level simulation, equivalence and the scan and four-state scripts were not
-run. Mutants and coverage are in R2.
+run. Mutants and coverage are in R2. The rates per partition and at burst
+lengths of 64 to 124, with their bounds from the queue model, were added to
+``+test=hot_partition`` later (R2, fourth run).

@@ -22,6 +22,7 @@ module bilby_hpart_tb;
   localparam int UNIFORM       = 0;
   localparam int HOT           = 1;
   localparam int SAME_BANK     = 2;
+  localparam int RATE          = 3;
 
   // Egress ready modes
   localparam int ALWAYS        = 0;
@@ -332,6 +333,9 @@ module bilby_hpart_tb;
   bit            measuring         = 1'b0;
   int            rate_count        = 0;
   int            rate_rows         [RATE_SAMPLES];
+  int            rate_cycles       = 0;
+  int            rate_taken        = 0;
+  int            rate_out          [16];
 
   initial begin
     for (int which = 0; which < COUNTERS; which++) begin
@@ -763,7 +767,7 @@ module bilby_hpart_tb;
       end
 
       // Throughput
-      if (measuring && rate_count < RATE_SAMPLES) begin
+      if (measuring) begin
         rows = 0;
         if (transfer_in) begin
           for (int lane = 0; lane < 4; lane++) begin
@@ -772,8 +776,15 @@ module bilby_hpart_tb;
             end
           end
         end
-        rate_rows[rate_count] = rows;
-        rate_count++;
+        if (rate_count < RATE_SAMPLES) begin
+          rate_rows[rate_count] = rows;
+          rate_count++;
+        end
+        rate_cycles++;
+        rate_taken += rows;
+        if (transfer_out && keep_lanes(m_axis_tkeep) > 0) begin
+          rate_out[m_axis_tdest] += keep_lanes(m_axis_tkeep);
+        end
       end
     end
 
@@ -1701,12 +1712,31 @@ module bilby_hpart_tb;
     end
   endfunction
 
+  // Keys of the rate phases, the same stream as the queue model's rate_key
+  int            rate_seed      = 1;
+  int            rate_index     = 0;
+
+  function automatic logic [31:0] rate_key(input int seed, input int index);
+    logic [31:0] value;
+    value = {seed[7:0], index[23:0]};
+    value = value ^ (value >> 16);
+    value = value * 32'h85EBCA6B;
+    value = value ^ (value >> 13);
+    value = value * 32'hC2B2AE35;
+    value = value ^ (value >> 16);
+    return value;
+  endfunction
+
   function automatic void push_generated(input int null_percent, input bit last, input int gap);
     logic [31:0] keys [4];
     bit   [3:0]  valid;
     for (int lane = 0; lane < 4; lane++) begin
       valid[lane] = $urandom_range(99, 0) >= null_percent;
       keys[lane]  = $urandom;
+      if (gen_mode == RATE) begin
+        keys[lane] = rate_key(rate_seed, rate_index);
+        rate_index++;
+      end
       if (gen_mode == HOT && $urandom_range(99, 0) < hot_percent) begin
         keys[lane] = key_for(hot_partition);
       end
@@ -2145,11 +2175,138 @@ module bilby_hpart_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Rates per partition
+  // --------------------------------------------------------------------------
+
+  localparam int  RATE_WARM_CYCLES     = 500;
+  localparam int  RATE_MEASURE_CYCLES  = 1500;
+  localparam int  RATE_BURSTS    [4]   = '{32, 64, 96, 124};
+  localparam int  RATE_SEEDS     [5]   = '{1, 2, 3, 4, 5};
+  localparam int  SOLO_WARM_CYCLES     = 200;
+  localparam int  SOLO_MEASURE_CYCLES  = 600;
+  localparam int  SOLO_BURST           = 96;
+  localparam int  SOLO_PREFIX          = 3;
+
+  // Bounds from the queue model's rates command for these same phases
+  localparam real RATE_TOTAL_BOUND     [4] = '{3.958, 3.958, 2.961, 2.433};
+  localparam real RATE_PARTITION_BOUND [4] = '{0.230, 0.221, 0.153, 0.132};
+  localparam real SOLO_BOUND               = 3.801;
+
+  // One phase from a core reset, so that the design starts where the queue
+  // model does. hot below 0 gives uniform keys from the seed. Otherwise every
+  // row goes to partition hot, after a first batch of prefix rows that is
+  // flushed, which moves the partition's pointers to prefix.
+  task automatic rate_phase(input int burst_length, input int seed, input int hot, input int prefix,
+                            input int warm, input int cycles, output int total);
+    configure(SEED_DEFAULT, 16, burst_length);
+    pulse_core_reset(16);
+    core_cycles(8);
+    for (int p = 0; p < 16; p++) begin
+      gen_sequence[p] = 0;
+      rate_out[p]     = 0;
+    end
+    rate_cycles = 0;
+    rate_taken  = 0;
+    ready_mode  = ALWAYS;
+    if (hot < 0) begin
+      gen_mode   = RATE;
+      rate_seed  = seed;
+      rate_index = 0;
+    end else begin
+      gen_mode      = HOT;
+      hot_partition = hot;
+      hot_percent   = 100;
+      if (prefix > 0) begin
+        repeat (prefix) pack_row(hot);
+        pack_flush(0);
+        push_last(0, 4'b0000);
+        wait_drain();
+      end
+    end
+
+    stream(warm, 0, 0, 0);
+    measuring = 1'b1;
+    stream(cycles, 0, 0, 0);
+    measuring = 1'b0;
+    total     = rate_taken;
+    gen_mode  = UNIFORM;
+    push_last(0);
+    wait_drain();
+  endtask
+
+  function automatic real rate_of(input int rows, input int cycles);
+    return cycles > 0 ? real'(rows) / real'(cycles) : 0.0;
+  endfunction
+
+  // Uniform keys at each burst length over the seeds, then every partition
+  // alone. The prefix of three rows puts the commit pointer at the last slot
+  // of a group, so that each step reads all three look-ahead flags.
+  task automatic rate_phases();
+    int    total;
+    int    pooled_in;
+    int    pooled_out [16];
+    int    pooled_cycles;
+    real   rate;
+    string line;
+
+    for (int burst = 0; burst < 4; burst++) begin
+      pooled_in     = 0;
+      pooled_cycles = 0;
+      for (int p = 0; p < 16; p++) begin
+        pooled_out[p] = 0;
+      end
+      for (int index = 0; index < 5; index++) begin
+        rate_phase(RATE_BURSTS[burst], RATE_SEEDS[index], -1, 0, RATE_WARM_CYCLES, RATE_MEASURE_CYCLES, total);
+        $display("RATE burst %0d seed %0d: %0.3f rows per cycle", RATE_BURSTS[burst], RATE_SEEDS[index],
+                 rate_of(total, rate_cycles));
+        pooled_in     += total;
+        pooled_cycles += rate_cycles;
+        for (int p = 0; p < 16; p++) begin
+          pooled_out[p] += rate_out[p];
+        end
+      end
+
+      rate = rate_of(pooled_in, pooled_cycles);
+      $display("RATE burst %0d all seeds: %0.3f rows per cycle (bound %0.3f)", RATE_BURSTS[burst], rate,
+               RATE_TOTAL_BOUND[burst]);
+      if (rate < RATE_TOTAL_BOUND[burst]) begin
+        bench_error($sformatf("rate %0.3f rows per cycle at burst length %0d is below %0.3f", rate,
+                              RATE_BURSTS[burst], RATE_TOTAL_BOUND[burst]));
+      end
+
+      line = "";
+      for (int p = 0; p < 16; p++) begin
+        rate = rate_of(pooled_out[p], pooled_cycles);
+        line = {line, $sformatf(" %0.3f", rate)};
+        if (rate < RATE_PARTITION_BOUND[burst]) begin
+          bench_error($sformatf("partition %0d sends %0.3f rows per cycle at burst length %0d, below %0.3f", p, rate,
+                                RATE_BURSTS[burst], RATE_PARTITION_BOUND[burst]));
+        end
+      end
+      $display("RATE burst %0d sent per partition:%s (bound %0.3f)", RATE_BURSTS[burst], line,
+               RATE_PARTITION_BOUND[burst]);
+    end
+
+    for (int p = 0; p < 16; p++) begin
+      rate_phase(SOLO_BURST, 0, p, SOLO_PREFIX, SOLO_WARM_CYCLES, SOLO_MEASURE_CYCLES, total);
+      rate = rate_of(total, rate_cycles);
+      $display("RATE partition %0d alone, burst %0d: %0.3f rows per cycle (bound %0.3f)", p, SOLO_BURST, rate,
+               SOLO_BOUND);
+      if (rate < SOLO_BOUND) begin
+        bench_error($sformatf("partition %0d alone takes %0.3f rows per cycle at burst length %0d, below %0.3f", p,
+                              rate, SOLO_BURST, SOLO_BOUND));
+      end
+    end
+    gen_mode = UNIFORM;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test: hot_partition
   // --------------------------------------------------------------------------
 
   task automatic test_hot_partition();
     start_run();
+    watchdog_edges = 100000;
     configure($urandom, 16, 124);
     nb_percent    = 20;
     gen_mode      = HOT;
@@ -2195,6 +2352,8 @@ module bilby_hpart_tb;
       wrap_late_pattern(partition, 2);
       wrap_late_pattern(partition, 3);
     end
+
+    rate_phases();
     finish_run();
   endtask
 
