@@ -127,10 +127,13 @@ $(RESULTS)/4_place.odb: $(STAMPS)/place
 	$(call run,PLACE_STEP=finish $(OPENROAD) flow/place.tcl,4_4_place)
 	$(call run,PLACE_STEP=shift $(OPENROAD) flow/place.tcl,4_5_shift)
 
-picture: $(REPORTS)/4_place.png
+picture: $(REPORTS)/4_place.png $(REPORTS)/4_place_units.png
 
 $(REPORTS)/4_place.png: flow/picture.py $(RESULTS)/4_place.odb
 	$(call run,$(OPENDB_PYTHON) flow/picture.py $(RESULTS)/4_place.odb $@ 800,4_picture)
+
+$(REPORTS)/4_place_units.png: flow/picture.py $(RESULTS)/4_place.odb
+	$(call run,$(OPENDB_PYTHON) flow/picture.py $(RESULTS)/4_place.odb $@ 800 --mode units,4_units)
 
 # ------------------------------------------------------------------------------
 # Clock tree and routing
@@ -151,13 +154,16 @@ $(RESULTS)/5_cts.odb: $(STAMPS)/cts
 	$(call run,CTS_STEP=tree $(OPENROAD) flow/cts.tcl,5_1_tree)
 	$(call run,CTS_STEP=repair $(OPENROAD) flow/cts.tcl,5_1_repair)
 
-grt: $(RESULTS)/5_2_grt.odb
+grt: $(RESULTS)/5_2_grt.odb $(REPORTS)/5_2_congestion.png
 
 $(STAMPS)/grt: flow/route.tcl $(LATE_COMMON) $(RESULTS)/5_cts.odb $(SDC_FUNC) FORCE
 	$(call stamp)
 
 $(RESULTS)/5_2_grt.odb: $(STAMPS)/grt
 	$(call run,ROUTE_STEP=global $(OPENROAD) flow/route.tcl,5_2_grt)
+
+$(REPORTS)/5_2_congestion.png: flow/picture.py flow/settings.tcl $(RESULTS)/5_2_grt.odb
+	$(call run,$(OPENDB_PYTHON) flow/picture.py $(RESULTS)/5_2_grt.odb $@ 800 --mode congestion,5_2_congestion)
 
 route: $(RESULTS)/5_route.odb
 
@@ -192,7 +198,7 @@ CELL_LEFS        := $(foreach flavour,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(fl
                     $(PLATFORM)/lef/fakeregfile_128x64.lef
 CELL_GDS         := $(foreach flavour,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-final: $(RESULTS)/7_final.gds $(REPORTS)/7_final.png
+final: $(RESULTS)/7_final.gds $(REPORTS)/7_final.png $(REPORTS)/4_place_units.png $(REPORTS)/5_2_congestion.png
 
 $(STAMPS)/final: flow/finish.tcl $(LATE_COMMON) $(RESULTS)/6_eco.odb $(SDC_FUNC) FORCE
 	$(call stamp)
@@ -251,7 +257,7 @@ checks: final
 
 # Each project check on a bad input, which it must reject
 negatives: final
-	NETLIST=$(RESULTS)/7_final.v CHAINS=$(REPORTS)/4_scan_chains.txt OUT=$(CHECKS_DIR)/negative_sim \
+	NETLIST=$(RESULTS)/7_final.v CHAINS=$(REPORTS)/5_1_scan_chains.txt OUT=$(CHECKS_DIR)/negative_sim \
 	    bash scripts/negative/run.sh
 	PLACED_DB=$(RESULTS)/4_place.odb CTS_DB=$(RESULTS)/5_cts.odb FINAL_GDS=$(RESULTS)/7_final.gds \
 	    NEGATIVE_DIR=$(CHECKS_DIR)/negative BUILD=$(BUILD) bash scripts/negative/check_negatives.sh

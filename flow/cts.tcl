@@ -99,6 +99,22 @@ proc buffer_tree {root} {
     return [list $nets $parent $sinks]
 }
 
+# A delay buffer ahead of an input pin, placed at the given point
+proc insert_delay {input name x y} {
+    global delay_buffer
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set upstream [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 # ------------------------------------------------------------------------------
 # Clock gates on the register tree
 # ------------------------------------------------------------------------------
@@ -245,6 +261,41 @@ proc hang_gates {clock_name} {
         set hung $moved
     }
 
+    # The taps lie a tree level apart, some 45 ps at SS, which leaves gates up
+    # to half a level off. A late gate moves to a tap one step early, and each
+    # early gate then gets delay buffers ahead of its own buffer.
+    global pad_step
+    set padded 0
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set reference [mean_arrival $clock_name]
+        set changed 0
+        foreach entry $hung {
+            lassign $entry gate buffer macro tap_arrival
+            set wanted [expr {$reference - ($macro ? $macro_clock_lead : 0)}]
+            set error [expr {[lindex [gate_sinks $gate] 0] - $wanted}]
+            set input [$buffer findITerm A]
+            if {$round == 0 && $error > $pad_step / 2.0} {
+                lassign [center $gate] x y
+                lassign [choose_tap $taps [expr {$tap_arrival - $error - $pad_step}] $x $y] net - - pin_x pin_y
+                if {$net ne [$input getNet]} {
+                    $input disconnect
+                    $input connect $net
+                    $buffer setLocation $pin_x $pin_y
+                    incr changed
+                }
+            } elseif {$round > 0 && $error < -$pad_step / 2.0} {
+                set count [expr {int(-$error / $pad_step + 0.5)}]
+                lassign [center $buffer] x y
+                for {set index 0} {$index < $count} {incr index} {
+                    insert_delay $input ${clock_name}_gate_delay_[incr padded] $x $y
+                }
+                incr changed
+            }
+        }
+        if {$round > 0 && !$changed} { break }
+    }
+
     estimate_parasitics -placement
     set reference [mean_arrival $clock_name]
     foreach entry $hung {
@@ -252,8 +303,8 @@ proc hang_gates {clock_name} {
         puts [format "hang_gates: %-60s sinks %6.1f  wanted %6.1f ps" \
             [$gate getName] [lindex [gate_sinks $gate] 0] [expr {$reference - ($macro ? $macro_clock_lead : 0)}]]
     }
-    puts [format "hang_gates: %s, %d gates hung, %d taps corrected, register arrival %.1f ps at SS" \
-        $clock_name [llength $hung] $corrected $reference]
+    puts [format "hang_gates: %s, %d gates hung, %d taps corrected, %d delay buffers, register arrival %.1f ps at SS" \
+        $clock_name [llength $hung] $corrected $padded $reference]
 }
 
 # Removes buffers, dummy loads and nets up the tree while a net drives nothing
@@ -380,6 +431,416 @@ proc buffer_macro_clocks {pins} {
 }
 
 # ------------------------------------------------------------------------------
+# Sink clustering, leaf nets and gated branches
+# ------------------------------------------------------------------------------
+
+# Cluster diameter in um for a cluster of the given size at the register
+# density of the sparser placed areas: the given percentile of the occupied
+# bins of a square grid
+proc cluster_diameter {size bin_um percentile} {
+    set block [ord::get_db_block]
+    set bin [expr {$bin_um * [$block getDbUnitsPerMicron]}]
+    set counts [dict create]
+    foreach cell [all_registers -edge_triggered] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isBlock]} { continue }
+        lassign [center $inst] x y
+        dict incr counts "[expr {$x / $bin}] [expr {$y / $bin}]"
+    }
+    set densities [lsort -real [lmap count [dict values $counts] {expr {$count / double($bin_um * $bin_um)}}]]
+    set density [lindex $densities [expr {int($percentile / 100.0 * ([llength $densities] - 1))}]]
+    set diameter [expr {2.0 * sqrt($size / (3.14159 * $density))}]
+    puts [format "cluster_diameter: %d register bins of %d um, density %.3f per um2 at the %dth percentile, diameter %.1f um for %d sinks" \
+        [llength $densities] $bin_um $density $percentile $diameter $size]
+    return [format %.1f $diameter]
+}
+
+# The tree builder's rule doubles spacing on every layer. On the pin access
+# layers it only crowds the rails, so there it falls back to the layer's own
+# width and spacing.
+proc restrict_ndr {lowest_layer} {
+    set tech [[ord::get_db] getTech]
+    set block [ord::get_db_block]
+    set lowest [[$tech findLayer $lowest_layer] getRoutingLevel]
+    set count 0
+    foreach rule [$block getNonDefaultRules] {
+        foreach layer [$tech getLayers] {
+            if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $lowest} { continue }
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule eq "NULL"} { continue }
+            $layer_rule setWidth [$layer getWidth]
+            $layer_rule setSpacing [$layer getSpacing]
+            incr count
+        }
+    }
+    puts "restrict_ndr: $count layer rules below $lowest_layer set to the layer's width and spacing"
+}
+
+# Leaf nets of a buffer tree: nets that drive sinks and no further buffer
+proc leaf_nets {nets sinks} {
+    set leaves {}
+    foreach net $nets {
+        if {![llength [dict get $sinks $net]]} { continue }
+        set branch 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]] && ![is_dummy_load [$iterm getInst]]} {
+                set branch 1
+                break
+            }
+        }
+        if {!$branch} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+# The tree builder can leave a register on a branch net beside the next level
+# of buffers, where it sees a slow edge and an early clock. Each such sink
+# moves to the nearest leaf net below that branch.
+proc leaf_sinks {root} {
+    lassign [buffer_tree $root] nets parent sinks
+    set leaves [leaf_nets $nets $sinks]
+    set moved 0
+    foreach net $nets {
+        if {[lsearch -exact $leaves $net] >= 0} { continue }
+        set below {}
+        foreach leaf $leaves {
+            for {set up $leaf} {$up ne "NULL"} {set up [dict get $parent $up]} {
+                if {$up eq $net} {
+                    lappend below $leaf
+                    break
+                }
+            }
+        }
+        foreach iterm [dict get $sinks $net] {
+            if {[is_gate [$iterm getInst]]} { continue }
+            lassign [center [$iterm getInst]] x y
+            set best ""
+            set distance inf
+            foreach leaf $below {
+                lassign [center [[$leaf getFirstOutput] getInst]] leaf_x leaf_y
+                set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$length < $distance} {
+                    set distance $length
+                    set best $leaf
+                }
+            }
+            if {$best eq ""} { continue }
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+            puts "leaf_sinks: [[$iterm getInst] getName] from [$net getName] to [$best getName]"
+        }
+    }
+    return $moved
+}
+
+# Gate output nets on a clock's tree
+proc gate_roots {clock_name} {
+    set block [ord::get_db_block]
+    lassign [buffer_tree [[$block findBTerm $clock_name] getNet]] nets - sinks
+    set roots {}
+    foreach net $nets {
+        foreach iterm [dict get $sinks $net] {
+            if {[is_gate [$iterm getInst]]} {
+                lappend roots [[signal_iterm [$iterm getInst] 1] getNet]
+            }
+        }
+    }
+    return $roots
+}
+
+# The tree builder balances a gated branch only roughly, and a branch that
+# spans the die spread by up to 40 ps on the first trial. Each leaf that is
+# early against the latest leaf of its branch gets delay buffers ahead of its
+# driver, one per step of lateness; later rounds correct the count from the
+# delay measured. All branches share each timing update.
+proc leaf_arrival {leaf sinks} {
+    set values {}
+    foreach iterm [dict get $sinks $leaf] {
+        lappend values {*}[arrival $iterm]
+    }
+    return [expr {[llength $values] ? [mean $values] : ""}]
+}
+
+proc pad_leaves {roots} {
+    global pad_step
+    set branches {}
+    foreach root $roots {
+        lassign [buffer_tree $root] nets - sinks
+        set leaves [leaf_nets $nets $sinks]
+        if {[llength $leaves] >= 2} {
+            lappend branches [list $root $leaves $sinks]
+        }
+    }
+
+    set added 0
+    set steps [dict create]
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set pending {}
+        foreach branch $branches {
+            lassign $branch root leaves sinks
+            set arrivals [dict create]
+            foreach leaf $leaves {
+                set value [leaf_arrival $leaf $sinks]
+                if {$value ne ""} { dict set arrivals $leaf $value }
+            }
+            if {[dict size $arrivals] < 2} { continue }
+            set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+            dict for {leaf value} $arrivals {
+                set step [expr {[dict exists $steps $leaf] ? [dict get $steps $leaf] : $pad_step}]
+                set count [expr {int(($latest - $value) / $step + 0.5)}]
+                if {$count < 1} { continue }
+                set driver [[$leaf getFirstOutput] getInst]
+                set input [signal_iterm $driver 0]
+                lassign [center $driver] x y
+                for {set index 0} {$index < $count} {incr index} {
+                    insert_delay $input [$leaf getName]_pad_[incr added] $x $y
+                }
+                lappend pending [list $leaf $sinks $value $count]
+            }
+        }
+        if {![llength $pending]} { break }
+
+        # Measured delay of one buffer on each padded leaf, for the next round
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        foreach entry $pending {
+            lassign $entry leaf sinks before count
+            set measured [expr {([leaf_arrival $leaf $sinks] - $before) / $count}]
+            dict set steps $leaf [expr {$measured > 5.0 ? $measured : $pad_step}]
+        }
+    }
+
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    foreach branch $branches {
+        lassign $branch root leaves sinks
+        set values [lsearch -all -inline -not -exact [lmap leaf $leaves {leaf_arrival $leaf $sinks}] {}]
+        puts [format "pad_leaves: %-45s %3d leaves, sinks %.1f to %.1f ps at SS" [$root getName] \
+            [llength $leaves] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    puts "pad_leaves: $added delay buffers on [llength $branches] gated branches"
+}
+
+# ------------------------------------------------------------------------------
+# Scan chain order by leaf net
+# ------------------------------------------------------------------------------
+
+# Flops of each chain from its scan input buffer along SI and QN
+proc scan_chains {} {
+    set block [ord::get_db_block]
+    set chains {}
+    for {set chain 0} {1} {incr chain} {
+        set buffer [$block findInst scan_in_buffer_$chain]
+        if {$buffer eq "NULL"} { break }
+        set flops {}
+        set net [[signal_iterm $buffer 1] getNet]
+        while {1} {
+            set next ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+                    set next [$iterm getInst]
+                    break
+                }
+            }
+            if {$next eq ""} { break }
+            lappend flops $next
+            set net [[$next findITerm QN] getNet]
+        }
+        lappend chains $chain $flops
+    }
+    return $chains
+}
+
+proc clock_net_name {flop} {
+    return [[[$flop findITerm CLK] getNet] getName]
+}
+
+proc chain_length {flops} {
+    set total 0
+    foreach previous [lrange $flops 0 end-1] flop [lrange $flops 1 end] {
+        lassign [center $previous] x0 y0
+        lassign [center $flop] x1 y1
+        incr total [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return [expr {$total / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc leaf_changes {flops} {
+    set count 0
+    foreach previous [lrange $flops 0 end-1] flop [lrange $flops 1 end] {
+        if {[clock_net_name $previous] ne [clock_net_name $flop]} { incr count }
+    }
+    return $count
+}
+
+# A shift path between flops on different leaf nets shares little clock path,
+# so derates and skew made those hops miss hold on the first trial, while
+# hops within a leaf net met it. Each chain visits the flops of one leaf net
+# in a row, leaf nets in the order the chain first reaches them. The first and
+# last flops stay, which keeps the placement stage's chain ends.
+proc reorder_chains {report_file} {
+    set channel [open $report_file w]
+    puts $channel [format "%5s %6s %12s %12s %12s %12s" chain flops "leaf changes" "after" "length um" "after"]
+    set order_lines {}
+    dict for {chain flops} [scan_chains] {
+        set first [lindex $flops 0]
+        set last [lindex $flops end]
+        set groups [dict create]
+        dict set groups [clock_net_name $first] {}
+        foreach flop [lrange $flops 1 end-1] {
+            dict lappend groups [clock_net_name $flop] $flop
+        }
+        set last_group [clock_net_name $last]
+        set middle {}
+        dict for {net members} $groups {
+            if {$net ne $last_group} { lappend middle {*}$members }
+        }
+        if {[dict exists $groups $last_group]} {
+            lappend middle {*}[dict get $groups $last_group]
+        }
+        set ordered [concat [list $first] $middle [list $last]]
+        if {[llength $flops] < 3} { set ordered $flops }
+
+        foreach previous [lrange $ordered 0 end-1] flop [lrange $ordered 1 end] {
+            set input [$flop findITerm SI]
+            set output [[$previous findITerm QN] getNet]
+            if {[$input getNet] ne $output} {
+                $input disconnect
+                $input connect $output
+            }
+        }
+        puts $channel [format "%5d %6d %12d %12d %12.1f %12.1f" $chain [llength $flops] \
+            [leaf_changes $flops] [leaf_changes $ordered] [chain_length $flops] [chain_length $ordered]]
+        lappend order_lines [list $chain $ordered]
+    }
+    close $channel
+    return $order_lines
+}
+
+# The chain summary and order listing of the placement stage, rewritten for
+# the new order under the tree stage's name
+proc write_chain_reports {orders placed_file summary_file} {
+    set domains [dict create]
+    set placed [open $placed_file]
+    gets $placed
+    while {[gets $placed line] >= 0} {
+        if {[regexp {^\s*(\d+)\s+(\S+)} $line -> chain domain]} { dict set domains $chain $domain }
+    }
+    close $placed
+    set summary [open $summary_file w]
+    set listing [open [file rootname $summary_file].order w]
+    puts $summary [format "%5s %-9s %6s %10s  first / last" chain domain flops "length um"]
+    foreach entry $orders {
+        lassign $entry chain flops
+        set domain [dict get $domains $chain]
+        puts $summary [format "%5d %-9s %6d %10.1f  %s / %s" $chain $domain [llength $flops] [chain_length $flops] \
+            [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+        puts $listing "chain $chain $domain scan_in\[$chain\] scan_out\[$chain\]"
+        foreach flop $flops {
+            puts $listing "  [$flop getName]"
+        }
+    }
+    close $summary
+    close $listing
+}
+
+# ------------------------------------------------------------------------------
+# Input delay cells
+# ------------------------------------------------------------------------------
+
+# Worst slack of each port that starts a path below a slack, at a corner
+proc port_slacks {side scene below {ports {}}} {
+    set options [list -path_delay $side -scenes $scene -group_path_count 1000000 \
+                     -endpoint_path_count 1 -slack_max $below]
+    if {[llength $ports]} { lappend options -from $ports }
+    set slacks [dict create]
+    foreach path [find_timing_paths {*}$options] {
+        set start [get_property $path startpoint]
+        if {![get_property $start is_port]} { continue }
+        set name [get_full_name $start]
+        set slack [get_property $path slack]
+        if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+            dict set slacks $name $slack
+        }
+    }
+    return $slacks
+}
+
+# An input with no minimum delay reaches a register by its port buffer and a
+# short wire, and so misses hold by some 20 ps at FF. Its port buffer becomes
+# the smallest delay cell that covers the miss with the margin, in place of a
+# chain of hold buffers further in. The delay each cell adds is measured once
+# on the first port, and a port that then misses setup at SS steps back down
+# the list.
+proc input_delay_cells {margin} {
+    global input_delay_cells
+    set block [ord::get_db_block]
+    set buffers [dict create]
+    dict for {port slack} [port_slacks min ff $margin] {
+        set loads {}
+        foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+            dict set buffers $port [list [[lindex $loads 0] getInst] $slack]
+        }
+    }
+    if {![dict size $buffers]} { return }
+
+    # Added delay of each cell, from the first port's hold slack
+    set probe [lindex [dict keys $buffers] 0]
+    lassign [dict get $buffers $probe] buffer base
+    set original [[$buffer getMaster] getName]
+    set added {}
+    foreach cell $input_delay_cells {
+        replace_cell [$buffer getName] $cell
+        lappend added [expr {[dict get [port_slacks min ff 1e6 [get_ports $probe]] $probe] - $base}]
+    }
+    replace_cell [$buffer getName] $original
+    puts "input_delay_cells: added hold delay at FF [lmap cell $input_delay_cells value $added {format "%s %.1f" $cell $value}]"
+
+    set choice [dict create]
+    dict for {port entry} $buffers {
+        lassign $entry buffer slack
+        set index 0
+        while {$index < [llength $added] - 1 && $slack + [lindex $added $index] < $margin} { incr index }
+        dict set choice $port $index
+        replace_cell [$buffer getName] [lindex $input_delay_cells $index]
+    }
+
+    # The first port's figures only estimate the others' loads, so ports
+    # still short of hold grow a step, and ports then short of setup step back
+    # and stay there.
+    set top [expr {[llength $input_delay_cells] - 1}]
+    set capped [dict create]
+    for {set round 0} {$round < 4} {incr round} {
+        set changed 0
+        dict for {port -} [port_slacks min ff $margin [get_ports [dict keys $buffers]]] {
+            if {![dict exists $choice $port] || [dict exists $capped $port] || [dict get $choice $port] == $top} { continue }
+            dict incr choice $port
+            replace_cell [[lindex [dict get $buffers $port] 0] getName] [lindex $input_delay_cells [dict get $choice $port]]
+            incr changed
+        }
+        dict for {port -} [port_slacks max ss 0 [get_ports [dict keys $buffers]]] {
+            if {![dict exists $choice $port] || [dict get $choice $port] == 0} { continue }
+            dict incr choice $port -1
+            dict set capped $port 1
+            replace_cell [[lindex [dict get $buffers $port] 0] getName] [lindex $input_delay_cells [dict get $choice $port]]
+            incr changed
+        }
+        if {!$changed} { break }
+    }
+    set counts [dict create]
+    dict for {port index} $choice {
+        dict incr counts [lindex $input_delay_cells $index]
+    }
+    puts "input_delay_cells: [dict size $buffers] port buffers, cells $counts"
+}
+
+# ------------------------------------------------------------------------------
 # Tree
 # ------------------------------------------------------------------------------
 
@@ -400,9 +861,23 @@ if {$step eq "tree"} {
         }
     }
 
+    set diameter [cluster_diameter $cts_cluster_size $cts_density_bin $cts_density_percentile]
     clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
         -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-        -sink_clustering_max_diameter $cts_cluster_diameter
+        -sink_clustering_max_diameter $diameter
+    restrict_ndr $min_clock_layer
+
+    foreach clock [all_clocks] {
+        set clock_name [get_name $clock]
+        set term [$block findBTerm $clock_name]
+        if {$term eq "NULL"} { continue }
+        set root [$term getNet]
+        set moved [leaf_sinks $root]
+        foreach gate_root [gate_roots $clock_name] {
+            incr moved [leaf_sinks $gate_root]
+        }
+        puts "leaf_sinks: $clock_name, $moved sinks moved off branch nets"
+    }
 
     set pins {}
     foreach {iterm net} $macro_pins {
@@ -414,6 +889,7 @@ if {$step eq "tree"} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     foreach clock_name $gated_clocks {
+        pad_leaves [gate_roots $clock_name]
         hang_gates $clock_name
     }
     foreach {clock_name reference_name} $balanced_clocks {
@@ -424,6 +900,9 @@ if {$step eq "tree"} {
     set_placement_padding -global -left $place_pad_left -right $place_pad_right
     detailed_placement
     check_placement -verbose
+
+    set orders [reorder_chains $reports_dir/5_1_scan_reorder.txt]
+    write_chain_reports $orders $reports_dir/4_scan_chains.txt $reports_dir/5_1_scan_chains.txt
 
     report_cts -out_file $reports_dir/5_1_cts_tree.txt
     write_db $results_dir/5_1_tree.odb
@@ -443,7 +922,17 @@ if {$step eq "repair"} {
     stage_report 5_1_cts_before
 
     repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_utilization
+    hold_classes ff $cts_hold_margin $reports_dir/5_1_hold_classes_before.txt
+
+    # Port buffers of inputs that miss hold grow along this list. The hold
+    # cells are barred from repair by the platform's *xp* pattern, and are
+    # used here only at the ports.
+    set input_delay_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+                           HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    input_delay_cells $cts_hold_margin
+    hold_classes ff $cts_hold_margin $reports_dir/5_1_hold_classes.txt
     repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $max_utilization
+    hold_buffer_classes $reports_dir/5_1_hold_buffers.txt
 
     set_placement_padding -global -left $place_pad_left -right $place_pad_right
     detailed_placement

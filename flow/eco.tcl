@@ -5,12 +5,112 @@
 source [file dirname [file normalize [info script]]]/common.tcl
 source $flow_dir/helpers.tcl
 
+# ------------------------------------------------------------------------------
+# ECO settings
+# ------------------------------------------------------------------------------
+
+# resize is the general repair: new and resized cells, legalization and a
+# reroute of their nets. swap repairs setup by threshold swaps alone, which
+# keeps every wire, and falls back to the general repair when they are not
+# enough. ECO_METHOD and ECO_RESIZE_MARGIN (ps) override these for trials.
+set eco_method          resize
+set eco_resize_margin   $eco_setup_margin
+if {[info exists ::env(ECO_METHOD)] && $::env(ECO_METHOD) ne ""} {
+    set eco_method $::env(ECO_METHOD)
+}
+if {[info exists ::env(ECO_RESIZE_MARGIN)] && $::env(ECO_RESIZE_MARGIN) ne ""} {
+    set eco_resize_margin $::env(ECO_RESIZE_MARGIN)
+}
+if {$eco_method ni {swap resize}} {
+    error "the ECO method is swap or resize, not $eco_method"
+}
+
+# Layers on which the clock tree's non-default rule falls back to the layer's
+# own width and spacing before the reroute
+set eco_ndr_free_layers {M1 M2 M3}
+
 # Extraction drops the router's patches from the session's database, and a
 # detailed route after it sees millions of false violations. The parasitics
 # are therefore extracted in a session of their own and read back here.
 set step $::env(ECO_STEP)
-if {$step ni {extract repair}} {
-    error "ECO_STEP is extract or repair, not $step"
+if {$step ni {extract repair route}} {
+    error "ECO_STEP is extract, repair or route, not $step"
+}
+
+# ------------------------------------------------------------------------------
+# Reroute of the patched database
+# ------------------------------------------------------------------------------
+
+# Global routing takes only the nets without wires, which are the touched and
+# the new ones. The guides of every other net are cleared, so that the
+# detailed router keeps their wires and routes only the new guides.
+proc route_unwired {} {
+    global grt_adjustments grt_congestion_iterations reports_dir
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            $net clearGuides
+        }
+    }
+    foreach {layer adjustment} $grt_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations $grt_congestion_iterations \
+        -congestion_report_file $reports_dir/6_eco_congestion.rpt
+}
+
+# On the routed database the router can find no access point for pins of
+# untouched nets (DRT-1231), even with no cell moved. Those nets lose their
+# wires too, and the step runs again in a new session.
+if {$step eq "route"} {
+    read_db $results_dir/6_eco_patch.odb
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+        -clock $min_clock_layer-$max_routing_layer
+    set_thread_count $::env(ROUTE_THREADS)
+    set block [ord::get_db_block]
+    set attempt $::env(ECO_ROUTE_ATTEMPT)
+
+    route_unwired
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports_dir/6_eco_drc.rpt -verbose 1 \
+        -droute_end_iter $eco_route_passes} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+        if {$attempt >= $eco_route_attempts || [llength $pins] == 0} {
+            error $message
+        }
+        set report [open $reports_dir/6_eco_route.txt a]
+        foreach {match pin_name} $pins {
+            set net [[$block findITerm $pin_name] getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts $report [format "%-34s %s" "routed again for pin access" [$net getName]]
+            puts "eco: [$net getName] is routed again for its pin $pin_name"
+        }
+        close $report
+        write_db $results_dir/6_eco_patch.odb
+        exec env ECO_ROUTE_ATTEMPT=[expr {$attempt + 1}] \
+            openroad -no_splash -exit -threads $::env(ROUTE_THREADS) [info script] >@ stdout 2>@ stderr
+        exit
+    }
+    set route_minutes [expr {([clock seconds] - $::env(ECO_ROUTE_START)) / 60.0}]
+    set violations [drc_count $reports_dir/6_eco_drc.rpt]
+    puts [format "eco: %d detailed route violations after %.1f min in %d attempts" \
+        $violations $route_minutes $attempt]
+
+    set_thread_count $::env(THREADS)
+    fill_rows
+
+    # The final stage extracts the patched database afresh
+    write_db $results_dir/6_eco.odb
+    file delete $results_dir/6_eco_patch.odb
+    set report [open $reports_dir/6_eco_route.txt a]
+    puts $report [format "%-34s %9d" "detailed route violations" $violations]
+    puts $report [format "%-34s %9.1f min" "detailed route time" $route_minutes]
+    puts $report [format "%-34s %9d" "detailed route attempts" $attempt]
+    close $report
+    exit
 }
 
 set ::clock_tree_built 1
@@ -153,8 +253,9 @@ proc path_cells {paths} {
 }
 
 # repair_timing -sequence vt_swap stops with a segmentation fault in the
-# global router's callback (grt::GlobalRouter::addDirtyNet) on this database,
-# so the cells of each failing path are swapped here, up to SLVT.
+# global router's callback (grt::GlobalRouter::addDirtyNet) unless
+# global_route has run in the session, so the cells of each failing path are
+# swapped here, up to SLVT.
 proc swap_failing_paths {passes} {
     global eco_setup_margin
     set lvt_free {^(SDF|DFF|ICG|DHL|DLL|TAPCELL|FILLER|DECAP)}
@@ -176,7 +277,9 @@ proc swap_failing_paths {passes} {
         }
     }
 }
-swap_failing_paths $eco_swap_passes
+if {$eco_method eq "swap"} {
+    swap_failing_paths $eco_swap_passes
+}
 
 # Hold misses left by the moved clock pins and the faster cells are mended by
 # slower flavours on the failing paths (SLVT to LVT, LVT to RVT), the
@@ -207,7 +310,7 @@ proc slow_hold_paths {passes} {
         }
     }
 }
-if {[sta::worst_slack -min -scene ff] < 0} {
+if {$eco_method eq "swap" && [sta::worst_slack -min -scene ff] < 0} {
     slow_hold_paths $eco_swap_passes
 }
 
@@ -228,7 +331,7 @@ puts [format "eco: %d threshold swaps, setup %.1f ps at SS, hold %.1f ps at FF" 
     $swapped $setup_slack $hold_slack]
 
 set timing_met [expr {$setup_slack >= 0 && $hold_slack >= 0}]
-if {$timing_met && [llength $clock_nets] == 0} {
+if {$eco_method eq "swap" && $timing_met && [llength $clock_nets] == 0} {
     write_db $results_dir/6_eco.odb
     set report [open $reports_dir/6_eco_route.txt w]
     puts $report [format "%-34s %9d" "threshold swaps" $swapped]
@@ -243,18 +346,25 @@ if {$timing_met && [llength $clock_nets] == 0} {
 # Repair with new and resized cells
 # ------------------------------------------------------------------------------
 
-# Note that the reroute below has not converged on this design: it stalls at
-# a few hundred spacing markers on M1 and M2, with or without moved cells.
-
 set before [cell_state $block]
 
-# The resizer is run before any global routing in this session. A fresh
-# session holds no global routes, and once global_route has run the resizer
-# builds the wiring of each net that it changes from them (RSZ-0074).
-if {!$timing_met} {
+# On a routed design the resizer builds the tree of each net that it would
+# buffer from the global router's routes, which exist only for nets without
+# wires, so rebuffering stops at the first routed net (RSZ-0074). Setup is
+# therefore repaired by sizing, swaps and cloning, and hold by buffers.
+# The resizer reports each change to the global router, which is set up
+# first and routes only the nets without wires.
+if {!$timing_met || $eco_method eq "resize"} {
     remove_fillers
+    foreach {layer adjustment} $grt_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations $grt_congestion_iterations \
+        -congestion_report_file $reports_dir/6_eco_congestion_repair.rpt
+    global_route -start_incremental
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
-    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
+    repair_timing -setup -setup_margin $eco_resize_margin -max_utilization $max_utilization \
+        -skip_buffering
 
     # Only new and resized cells move in legalization
     set locked {}
@@ -274,16 +384,22 @@ if {!$timing_met} {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+    global_route -end_incremental
 }
 
 # Wires of every moved clock pin's nets and of every net on a new, resized or
-# moved cell are routed again
+# moved cell are routed again. A cell that only changed its flavour keeps
+# its layout, so its nets keep their wires.
 set touched $clock_nets
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] old_master old_location
+        if {[flavourless $old_master] eq [flavourless $master] && $old_location eq [$inst getLocation]} {
+            continue
+        }
     }
     incr changed
     foreach iterm [$inst getITerms] {
@@ -302,58 +418,54 @@ foreach net $touched {
 }
 puts "eco: $changed cells new, resized or moved, [llength $touched] nets to route again"
 
-# Global routing takes only the nets without wires, which are the touched and
-# the new ones. The guides of every other net are cleared, so that the
-# detailed router keeps their wires and routes only the new guides.
-proc route_unwired {} {
-    global grt_adjustments grt_congestion_iterations reports_dir
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            $net clearGuides
-        }
-    }
-    foreach {layer adjustment} $grt_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -congestion_iterations $grt_congestion_iterations \
-        -congestion_report_file $reports_dir/6_eco_congestion.rpt
-}
-
-# On the routed database the router can find no access point for pins of
-# untouched nets (DRT-1231), even with no cell moved. Those nets lose their
-# wires too and both routers run again.
-set_thread_count $::env(ROUTE_THREADS)
-for {set attempt 1} {1} {incr attempt} {
-    route_unwired
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports_dir/6_eco_drc.rpt -verbose 1 \
-        -droute_end_iter $eco_route_passes} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} { break }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt >= $eco_route_attempts || [llength $pins] == 0} {
-        error $message
-    }
-    foreach {match pin_name} $pins {
-        set net [[$block findITerm $pin_name] getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        lappend touched $net
-        puts "eco: [$net getName] is routed again for its pin $pin_name"
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        incr resized
     }
 }
-set_thread_count $::env(THREADS)
+set setup_slack [sta::worst_slack -max -scene ss]
+set setup_total [sta::total_negative_slack -max -scene ss]
+set hold_slack  [sta::worst_slack -min -scene ff]
+puts [format "eco: %d cells added, %d resized, setup %.1f ps (TNS %.1f ps) at SS, hold %.1f ps at FF" \
+    $added $resized $setup_slack $setup_total $hold_slack]
 
-set violations [drc_count $reports_dir/6_eco_drc.rpt]
-fill_rows
+# Non-default rule on the pin layers
+# The tree's rule doubles the spacing on every layer. On M1 to M3 the router
+# then flags the pins of untouched clock nets against the rails and the
+# abutting fill, which no reroute can mend. Those layers fall back to the
+# layer's own width and spacing, and the trunks above keep the rule.
+set tech [ord::get_db_tech]
+foreach rule [$block getNonDefaultRules] {
+    foreach layer_name $eco_ndr_free_layers {
+        set layer [$tech findLayer $layer_name]
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL"} {
+            $layer_rule setWidth [$layer getWidth]
+            $layer_rule setSpacing [$layer getSpacing]
+        }
+    }
+}
 
-# The final stage extracts the patched database afresh
-write_db $results_dir/6_eco.odb
+# A second detailed route in the same session starts from the markers of an
+# attempt that stopped with DRT-1231, so each attempt runs in a session of its
+# own (the route step), from the patched database.
+write_db $results_dir/6_eco_patch.odb
 set report [open $reports_dir/6_eco_route.txt w]
 puts $report [format "%-34s %9d" "threshold swaps" $swapped]
 puts $report [format "%-34s %9d" "clock pins moved, nets" [llength $clock_nets]]
 puts $report [format "%-34s %9d" "cells new, resized or moved" $changed]
+puts $report [format "%-34s %9d" "  cells added" $added]
+puts $report [format "%-34s %9d" "  cells resized" $resized]
 puts $report [format "%-34s %9d" "nets routed again" [llength $touched]]
-puts $report [format "%-34s %9d" "detailed route violations" $violations]
+puts $report [format "%-34s %9.1f ps" "setup WNS at SS before the reroute" $setup_slack]
+puts $report [format "%-34s %9.1f ps" "setup TNS at SS before the reroute" $setup_total]
+puts $report [format "%-34s %9.1f ps" "hold WNS at FF before the reroute" $hold_slack]
 close $report
+
+exec env ECO_STEP=route ECO_ROUTE_ATTEMPT=1 ECO_ROUTE_START=[clock seconds] \
+    openroad -no_splash -exit -threads $::env(ROUTE_THREADS) [info script] >@ stdout 2>@ stderr

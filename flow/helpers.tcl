@@ -149,6 +149,134 @@ proc stage_report {stage {with_clocks 1}} {
     return $figures
 }
 
+# ------------------------------------------------------------------------------
+# Hold endpoints and buffers by class
+# ------------------------------------------------------------------------------
+
+# Endpoint classes: a path from an input port, a scan shift path into SI, a
+# macro input, and register to register
+proc hold_class {start_pin end_pin} {
+    global macro_master
+    if {[get_property $start_pin is_port]} { return input }
+    set end_name [get_full_name $end_pin]
+    if {[string match */SI $end_name]} { return shift }
+    if {![get_property $end_pin is_port] &&
+        [get_name [get_lib_cells -of_objects [get_cells -of_objects $end_pin]]] eq $macro_master} {
+        return macro
+    }
+    return register
+}
+
+# Endpoints below the margin at a corner, counted by class and by slack
+proc hold_classes {scene margin report_file} {
+    set counts [dict create input 0 shift 0 macro 0 register 0]
+    set bins [dict create]
+    set paths [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 \
+                   -endpoint_path_count 1 -slack_max $margin]
+    foreach path $paths {
+        set class [hold_class [get_property $path startpoint] [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        set bin [expr {$slack < -20 ? "below -20" : $slack < 0 ? "-20 to 0" : "0 to $margin"}]
+        dict incr counts $class
+        dict incr bins "$class $bin"
+    }
+    set channel [open $report_file w]
+    puts $channel [format "hold endpoints below %s ps at %s, by class" $margin [string toupper $scene]]
+    foreach class {input shift macro register} {
+        set detail {}
+        foreach bin [list "below -20" "-20 to 0" "0 to $margin"] {
+            lappend detail [format "%s %d" $bin [expr {[dict exists $bins "$class $bin"] ? [dict get $bins "$class $bin"] : 0}]]
+        }
+        puts $channel [format "  %-10s %6d   (%s)" $class [dict get $counts $class] [join $detail ", "]]
+    }
+    puts $channel [format "  %-10s %6d" total [llength $paths]]
+    close $channel
+    puts "hold_classes: $counts"
+    return $counts
+}
+
+# Hold buffers by the class of what they delay: the input port at the head of
+# their buffer chain, or else the kinds of endpoint at its tail
+proc hold_buffer_classes {report_file} {
+    global macro_master
+    set block [ord::get_db_block]
+    set counts [dict create input 0 shift 0 macro 0 register 0]
+    foreach inst [$block getInsts] {
+        if {![string match hold* [$inst getName]]} { continue }
+
+        # Back through buffers to the source
+        set source $inst
+        set from_port 0
+        while {1} {
+            set input ""
+            foreach iterm [$source getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    set input $iterm
+                    break
+                }
+            }
+            if {$input eq ""} { break }
+            set net [$input getNet]
+            if {[llength [$net getBTerms]]} {
+                set from_port 1
+                break
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} { break }
+            set upstream [$driver getInst]
+            set cell [lindex [get_lib_cells */[[$upstream getMaster] getName]] 0]
+            if {$cell eq "" || ![$cell is_buffer]} { break }
+            set source $upstream
+        }
+        if {$from_port} {
+            dict incr counts input
+            continue
+        }
+
+        # Forward through buffers to the endpoints
+        set kinds {}
+        set queue [list $inst]
+        for {set index 0} {$index < [llength $queue] && $index < 200} {incr index} {
+            set current [lindex $queue $index]
+            set output [$current getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
+            foreach iterm [[$output getNet] getITerms] {
+                if {![$iterm isInputSignal]} { continue }
+                set sink [$iterm getInst]
+                set master [$sink getMaster]
+                set cell [lindex [get_lib_cells */[$master getName]] 0]
+                if {$cell ne "" && [$cell is_buffer]} {
+                    lappend queue $sink
+                } elseif {[$master getName] eq $macro_master} {
+                    lappend kinds macro
+                } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+                    lappend kinds shift
+                } else {
+                    lappend kinds register
+                }
+            }
+        }
+        set class register
+        foreach kind {macro shift register} {
+            if {$kind in $kinds} {
+                set class $kind
+                break
+            }
+        }
+        dict incr counts $class
+    }
+    set total [tcl::mathop::+ {*}[dict values $counts]]
+    set channel [open $report_file w]
+    puts $channel "hold buffers by class"
+    dict for {class count} $counts {
+        puts $channel [format "  %-10s %6d" $class $count]
+    }
+    puts $channel [format "  %-10s %6d   %.1f %% of %d cells" total $total [expr {100.0 * $total / [llength [$block getInsts]]}] [llength [$block getInsts]]]
+    close $channel
+    puts "hold_buffer_classes: $counts"
+    return $counts
+}
+
 # Full paths of the worst setup and hold endpoints, for reading
 proc path_reports {stage} {
     global reports_dir

@@ -55,6 +55,7 @@ if {$step eq "finish"} {
     check_constraints $reports_dir/4_4_constraints.txt "/SE\$|$async_first_stages"
     estimate_parasitics -placement
 
+    set_max_fanout $place_max_fanout [current_design]
     repair_design -max_utilization $max_utilization
 
     set_placement_padding -global -left $place_pad_left -right $place_pad_right

@@ -52,11 +52,16 @@ if {$step eq "global"} {
     global_route -start_incremental
     repair_design -max_utilization $max_utilization
     repair_timing -setup -setup_margin $grt_setup_margin -max_utilization $max_utilization
+    hold_classes ff $grt_hold_margin $reports_dir/5_2_hold_classes.txt
     repair_timing -hold -hold_margin $grt_hold_margin -max_utilization $max_utilization
+    hold_buffer_classes $reports_dir/5_2_hold_buffers.txt
     set_placement_padding -global -left $place_pad_left -right $place_pad_right
     detailed_placement
     check_placement -verbose
-    global_route -end_incremental -congestion_report_file $reports_dir/5_2_congestion_repair.rpt
+    # The full route below judges the overflow, so the incremental one may
+    # leave some (R11 stopped here with GRT-0116 after 546 hold buffers).
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $reports_dir/5_2_congestion_repair.rpt
 
     # The incremental route prints no congestion table, so the repaired design
     # is routed once more in full for the guides and the overflow figure.

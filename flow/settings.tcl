@@ -122,6 +122,10 @@ set tie_separation     2
 set place_pad_left     1
 set place_pad_right    1
 set setup_margin       0.0
+
+# Fan-out limit for the repair after placement. The placer's own repair left
+# the egress load enable on a chain of two buffers with 39 and 30 loads.
+set place_max_fanout   32
 set max_utilization    70
 
 # ------------------------------------------------------------------------------
@@ -132,16 +136,23 @@ set cts_root_buffer      BUFx12_ASAP7_75t_L
 set cts_buffers          {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_wire_layer       M5
 set cts_cluster_size     20
-set cts_cluster_diameter 50
+
+# Cluster diameter from the register density: bins of this size (um), and the
+# percentile of the occupied bins that sets the density
+set cts_density_bin        10
+set cts_density_percentile 25
 
 # Macro clock pins leave the tree builder and return after it, each behind a
 # buffer of its own
 set macro_clock_pins     {wclk rclk}
 set macro_clock_buffer   BUFx4_ASAP7_75t_L
 
-# Setup is repaired at SS and hold at FF, in ps
+# Setup is repaired at SS and hold at FF, in ps. Global routing repairs hold
+# again from better estimates, so the tree stage keeps only a small margin.
+# On R9 the worst hold at FF moved by 19 ps from the tree estimate to the
+# global route estimate, and by 5 ps from there to extraction.
 set cts_setup_margin     0
-set cts_hold_margin      12
+set cts_hold_margin      4
 
 # Clock gates are hung on the register tree of these clocks after the tree is
 # built, each behind a buffer of its own. Macro gates lead the registers by
@@ -151,13 +162,17 @@ set gate_pattern         ICG*
 set gated_clocks         {clk_core}
 set gate_buffer          BUFx4_ASAP7_75t_L
 set gate_buffer_delay    25
-set macro_clock_lead     30
+set macro_clock_lead     45
 set gate_tap_weight      0.5
 
 # clk_cfg is timed against clk_core, so its tree gets a delay chain at the
 # root up to the clk_core register arrival.
 set balanced_clocks      {clk_cfg clk_core}
 set delay_buffer         BUFx4_ASAP7_75t_L
+
+# Early leaves of a gated branch get delay buffers, first counted at this
+# delay each (ps at SS)
+set pad_step             20
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -169,7 +184,7 @@ set grt_adjustments      {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set grt_congestion_iterations 50
 
 set grt_setup_margin     0
-set grt_hold_margin      12
+set grt_hold_margin      8
 
 # ------------------------------------------------------------------------------
 # Fill, ECO and final views

@@ -37,7 +37,7 @@ step() {
 
 # Netlist and RTL simulations
 step scan_shift python3 scripts/scan_shift.py --netlist "$RESULTS/7_final.v" \
-  --chains "$REPORTS/4_scan_chains.txt" --out "$OUT/scan_shift"
+  --chains "$REPORTS/5_1_scan_chains.txt" --out "$OUT/scan_shift"
 step four_state python3 scripts/four_state.py --out "$OUT/four_state"
 
 # Outline, grid, Vt share, pins and chains of the final database

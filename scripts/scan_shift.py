@@ -491,7 +491,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", type=Path, default=ROOT / "build/bilby_hpart/7_final.v")
     parser.add_argument("--odb", type=Path, help="database to write the netlist from, in place of --netlist")
-    parser.add_argument("--chains", type=Path, default=ROOT / "build/bilby_hpart/reports/4_scan_chains.txt",
+    parser.add_argument("--chains", type=Path, default=ROOT / "build/bilby_hpart/reports/5_1_scan_chains.txt",
                         help="chain table of the flow; the .order listing beside it is read too")
     parser.add_argument("--out", type=Path, default=ROOT / "build/sim/scan_shift")
     parser.add_argument("--macro-model", type=Path, default=ROOT / "views/fakeregfile_128x64.sv")

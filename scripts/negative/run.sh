@@ -8,7 +8,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 NETLIST=${NETLIST:-build/bilby_hpart/7_final.v}
-CHAINS=${CHAINS:-build/bilby_hpart/reports/4_scan_chains.txt}
+CHAINS=${CHAINS:-build/bilby_hpart/reports/5_1_scan_chains.txt}
 OUT=${OUT:-build/sim/negative}
 mkdir -p "$OUT"
 
