@@ -831,7 +831,11 @@ placed at the west edge and the second at the east edge.
 
 Full scan is inserted after synthesis by the project's OpenDB script
 (``flow/scan.py``), with chains per clock domain of at most 600 flops, stitched
-by location. The following table gives the chains of the trial build at
+by location after global placement. Once the clock tree is built, each chain
+is restitched so that it visits the flops of one leaf clock net in a row, with
+its first and last flops kept. A shift path between two leaf nets shares
+little clock path, so derates and skew make it miss hold, while a path within
+one leaf net meets it. The following table gives the chains of the trial build at
 depth 4.
 
 .. list-table::
@@ -1150,5 +1154,15 @@ every queue entry, and the macro read (218 ps at typical) into the capture
 register. The macro inputs need 50 ps of hold, which would take about five
 buffers on each of the 1,280 timed macro inputs if met by delay alone. The macro
 clock pins are therefore placed on the register tree after clock tree
-synthesis, and the macro clock gates are clocked early by useful skew, so that
-hold buffers stay the exception.
+synthesis, and the macro clock gates are clocked 45 ps ahead of the mean
+register arrival at SS by useful skew, so that hold buffers stay the
+exception. The inputs have no minimum delay, so an input that reaches a
+register directly misses hold by up to 30 ps at FF. Its port buffer is a hold
+cell (HB1 to HB4) sized to the miss, where setup allows.
+
+The clock trees are balanced across the clock gates. Each gate has its own
+buffer on the register tree, at the tap whose arrival suits the gate, and the
+leaves of each gated branch are brought to its latest leaf by delay buffers.
+Sink clusters are 20 registers of at most 9.4 um, the diameter that holds 20
+registers at the density of the sparser quarter of the placed area. No
+register hangs on a branch net of a tree.

@@ -12,9 +12,11 @@ source $flow_dir/helpers.tcl
 # resize is the general repair: new and resized cells, legalization and a
 # reroute of their nets. swap repairs setup by threshold swaps alone, which
 # keeps every wire, and falls back to the general repair when they are not
-# enough. ECO_METHOD and ECO_RESIZE_MARGIN (ps) override these for trials.
+# enough. The general repair aims 15 ps above zero, since the reroute and a
+# fresh extraction took 9.5 ps from its estimate on R9. ECO_METHOD and
+# ECO_RESIZE_MARGIN (ps) override these for trials.
 set eco_method          resize
-set eco_resize_margin   $eco_setup_margin
+set eco_resize_margin   15
 if {[info exists ::env(ECO_METHOD)] && $::env(ECO_METHOD) ne ""} {
     set eco_method $::env(ECO_METHOD)
 }
