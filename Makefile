@@ -86,8 +86,10 @@ synth: $(RESULTS)/1_synth.v
 $(STAMPS)/synth: flow/synth.tcl design.json $(RTL_FILES) FORCE
 	$(call stamp,$(BANK_QUEUE_DEPTH))
 
+# Yosys can wait forever on its ABC process (seen once in CI, both idle on a
+# pipe), so synthesis, which takes about 3 minutes, stops after 30.
 $(RESULTS)/1_synth.v: $(STAMPS)/synth
-	$(call run,yosys -c flow/synth.tcl,1_synth)
+	$(call run,timeout 1800 yosys -c flow/synth.tcl,1_synth)
 
 # ------------------------------------------------------------------------------
 # Floorplan, power grid, placement
