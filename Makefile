@@ -247,9 +247,11 @@ export PYTHON_EXE
 .PHONY: signoff checks negatives
 
 # Everything from the kit to the GDS and the views, then the command and the
-# project's scripts. Both run even when the other fails.
+# project's scripts. Both run even when the other fails. The flow's
+# TEST_CONTROLS_FREE must not reach sign-off, whose constraints then hold
+# scan_en and test_mode at 0.
 signoff: final views
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT); \
+	env -u TEST_CONTROLS_FREE signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT); \
 	    status=$$?; \
 	    BUILD=$(BUILD) CHECKS_DIR=$(CHECKS_DIR) THREADS=$(THREADS) bash scripts/project_checks.sh || status=1; \
 	    exit $$status
@@ -274,10 +276,10 @@ ci-flow:
 	$(MAKE) $(RESULTS)/4_3_stitch.odb GPL_TIMING_DRIVEN=0
 
 ci:
-	bash scripts/ci_steps.sh
+	env -u TEST_CONTROLS_FREE bash scripts/ci_steps.sh
 
 test:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	env -u TEST_CONTROLS_FREE signoff run signoff/$(DESIGN).toml --only lock,design,bench
 
 model:
 	$(MAKE) -C model

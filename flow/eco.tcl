@@ -352,7 +352,8 @@ set before [cell_state $block]
 
 # On a routed design the resizer builds the tree of each net that it would
 # buffer from the global router's routes, which exist only for nets without
-# wires, so rebuffering stops at the first routed net (RSZ-0074). Setup is
+# wires, so rebuffering stops at the first routed net (RSZ-0074). Removing a
+# buffer stops it the same way (R11, on a fan-out buffer). Setup is
 # therefore repaired by sizing, swaps and cloning, and hold by buffers.
 # The resizer reports each change to the global router, which is set up
 # first and routes only the nets without wires.
@@ -366,7 +367,7 @@ if {!$timing_met || $eco_method eq "resize"} {
     global_route -start_incremental
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
     repair_timing -setup -setup_margin $eco_resize_margin -max_utilization $max_utilization \
-        -skip_buffering
+        -skip_buffering -skip_buffer_removal
 
     # Only new and resized cells move in legalization
     set locked {}

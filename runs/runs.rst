@@ -125,3 +125,13 @@ from the frozen RTL.
      - 0 (sign-off)
      - 88,408 cells, 51.7%
      - r10_signoff.rst
+   * - R11
+     - 93c6205 (flow), RTL 7255b01
+     - clock tree by gated branch, chains by leaf net, hold by class, route, ECO
+     - +10.9 (final stage, extracted)
+     - 0
+     - +3.9 (FF)
+     - 0 (GRT)
+     - 20 (ECO reroute)
+     - 84,600 cells, 51.1%
+     - r11_closure.rst

@@ -8,40 +8,50 @@ a second 256-bit stream with the partition in TDEST. A 512-bit neighbour bus
 passes through on its own clock. The block is implemented flat on ASAP7 with the
 metal stack cut at M7, at 1.06 GHz, with 16 two-port slot memories.
 
-<img src="runs/r10_routed.png" width="240" alt="Routed layout: macro rows on the north and south edges, logic between them">
+<img src="runs/r11_routed.png" width="240" alt="Routed layout of R11: macro rows on the north and south edges, logic between them">
 
-The design is **not signed off**. The RTL is frozen at commit 7255b01. The
-frozen design is routed with no violation, patched by threshold swaps, streamed
-to GDS and judged by two full sign-off runs (R10). The last run's verdict is
-SIGNOFF OPEN: 27 checks pass, and the clocks check misses on port register
-skew and clock pin slew, caused by registers that the tree builder hung on
-branch nets. Both items stand in signoff/pending.
+The design is **not signed off**. The RTL is frozen at commit 7255b01. R10,
+the last run judged by a full `signoff run`, ended SIGNOFF OPEN on two clock
+items (signoff/pending). R11 rebuilds the layout from the floorplan with the
+clock tree balanced by gated branch, the scan chains ordered by leaf net and
+hold repaired by class; its detailed route has no violation. Its ECO reached
++10.9 ps at SS and +3.9 ps at FF at the final stage, but its reroute left 20
+router markers and 65 pins over the kit's slew limit remain. R11's sign-off
+run had not finished when this was written (runs/r11_closure.rst).
 
 ## Targets and results
 
 Each figure names the run in [runs/](runs/runs.rst) that produced it. R10 is
 the routed design of R9 after the ECO, judged by `signoff run` (folders
 `build/signoff/r9` and `build/signoff/r9b`, the second recorded in
-runs/signoff.csv), with timing from extracted parasitics.
+runs/signoff.csv), with timing from extracted parasitics. R11 figures come
+from the flow's stage reports in `build/r11` (commit 93c6205 for the stages
+up to routing).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | func, SS | 943 ps clk_core, 28 ps setup uncertainty | setup WNS +18.9 ps, TNS 0; hold +17.2 ps | R10 |
 | func, TT | | setup +142.5 ps, TNS 0; hold +9.4 ps | R10 |
 | func, FF | 8 ps hold uncertainty (28 ps between clk_core and clk_cfg) | setup +188.5 ps, TNS 0; hold +4.0 ps | R10 |
-| shift, SS / TT / FF | 10 ns | setup +6992 / +7115 / +7171 ps; hold +17.2 / +9.4 / +4.0 ps, with the resets held deasserted (the first run, without that, missed hold by 50 ps on the reset pins) | R10 |
+| shift, SS / TT / FF | 10 ns | setup +6992 / +7115 / +7171 ps; hold +17.2 / +9.4 / +4.0 ps, with the resets held deasserted | R10 |
+| func after routing, before the ECO | | setup -33.6 ps at SS (TNS -272.5 ps, 38 endpoints), hold -3.7 ps at FF (25 endpoints); R10 had -34.2 and +3.3 | R11 |
+| clk_core register spread at SS | at most 50 ps (closure goal) | 42.8 ps extracted after routing, mean 376.4 ps (100.9 ps in R10) | R11 |
 | Clock slew at TT | at most 60 ps | 76.3 ps, 6 of 12,721 register clock pins over (pending) | R10 |
 | Port register skew | 47.2 ps of the clk_core mean | 73.8 ps at SS, 57.5 at TT, 47.9 at FF, one register (pending) | R10 |
+| Hold buffers | a few percent of the cells | 1,704 (2.0%) after global routing; 7,070 (8.0%) in R10 | R11 |
 | Power | workload run at TT | 105.4 mW (slot macros 63.2 mW, clock 11.1 mW, leakage 2.2 mW) | R10 |
 | Static IR drop | at most 3% per rail | VDD 19.2 mV (2.74%), VSS 19.1 mV (2.73%), fed on M7 at the north and south edges | R10 |
 | DRC, LVS | no violation | DRC 0 in 68 drawn windows; LVS 0 opens, 0 shorts of 90,214 nets; router 0 | R10 |
-| Sustained throughput | at least 3.8 rows per cycle | 3.998 | R10 (bench on the frozen RTL) |
-| Peak throughput | 4.0 rows per cycle | 4.000 | R10 |
-| Bench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass: 100% lines, 99.6% branches, 29 of 30 and 20 of 20 | R10 |
+| Detailed route | no violation | 0 markers after 71 minutes on 8 threads | R11 |
+| Sustained throughput | at least 3.8 rows per cycle | 3.998 | bench on the frozen RTL (R1, R2) |
+| Peak throughput | 4.0 rows per cycle | 4.000 | bench on the frozen RTL |
+| Rate per partition | bounds from the queue model (specification 5.2) | every bound met at bursts of 32, 64, 96 and 124, seeds 1 to 5, and each partition alone at 96 | R2, fourth run |
+| Bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass: 100% lines, 99.6% branches, 30 of 30 and 20 of 20 | R2, fourth run |
 | Netlist checks | equivalence, structure, crossings, gate-level bench | pass on the final netlist | R10 |
-| Size | about 50,000 cells, 16 macros | 77,808 cells at synthesis, 88,408 placed (7,070 hold buffers), 16 macros (planned size corrected, DR-7) | R10 |
-| SLVT share | at most 32% of cells | 0.4% (321 cells) | R10 |
-| Utilization, aspect | 48% start, 1.3 | 51.7% of the core by sign-off, 1.306 | R10 |
+| Size | about 50,000 cells, 16 macros | R11: 77,808 cells at synthesis, 84,419 after global routing; R10: 88,408 placed (planned size corrected, DR-7) | R11, R10 |
+| SLVT share | at most 32% of cells | 0.6% (498 cells) after global routing | R11 |
+| Die area | at most 33,145 um2 | 159.84 x 207.36 um = 33,144 um2 | R10, R11 |
+| Utilization, aspect | 48% start, 1.3 | 51.0% after global routing, 1.306 | R11 |
 | Grid track share | M7 at most 40%, M6 at most 25% | M7 39.5%, M6 21.3% | R10, `check_floorplan.py` |
 | Pins | M4 and M5 | M5 north and south, M4 west and east | R10 |
 | Scan chains | at most 600 flops | 24 chains, longest 550; shift simulation passes on every chain | R10 |
@@ -49,53 +59,59 @@ runs/signoff.csv), with timing from extracted parasitics.
 
 ## Status
 
-Closed: the specification, interface and review table (doc/), the reference and
-Murphi models, the full-size RTL (frozen), the self-checking bench with its
-throughput figures and mutant bar, the derived kit, constraints for both modes
-with 20 ps of pin skew between clk_core and clk_cfg, the flow from the kit to
-the GDS and the hand-off views under make, and the project's own checks (scan
-shift simulation, four-state reset simulation, outline, grid shares, SLVT
-share, pins, chains, clocks by domain and the GDS layers), each shown failing
-on a bad input by `make negatives`. The project checks pass on the final
-database of R10.
+Closed: the specification, interface and review table (doc/), the reference,
+queue and Murphi models, the full-size RTL (frozen), the self-checking bench
+with its throughput figures, rate bounds per partition and mutant bar, the
+derived kit, constraints for both modes with 20 ps of pin skew between
+clk_core and clk_cfg, the flow from the kit to the GDS and the hand-off views
+under make, and the project's own checks (scan shift simulation, four-state
+reset simulation, outline, grid shares, SLVT share, pins, chains, clocks by
+domain and the GDS layers), each shown failing on a bad input by `make
+negatives`.
 
-Open: two clock figures (signoff/pending). Two registers at the ingress hang
-on branch nets of their clock gate, which gives them a slow edge and an early
-arrival, and four lane 0 registers see 63 ps at TT. The ECO step that moves
-them to leaf nets and speeds the leaf buffers is in `flow/eco.tcl`, but its
-reroute stalled at 376 markers on R9 (R10, section 5), so it is switched off
-(`eco_clock_sinks`). The tree stage does not yet keep registers off branch
-nets, which is the real fix.
+Open: the two clock items of signoff/pending stay until a sign-off run of R11
+passes them. A probe of R11's tree with the check's own wire model (no
+extraction) still showed 81 ps of clock slew at TT on
+`g_lane[0].u_hash_lane.hash_partition[1]_reg`: the tree builder put that
+register on a leaf 50 to 70 um away from the rest of its cluster. The tree
+stage moves registers off branch nets but does not yet split such stray
+sinks.
 
 Known weaknesses, found by reasoning or by probes and not yet resolved:
 
-- The ECO's general repair (new and resized cells, then a reroute) stalled at
-  161 M1 and M2 spacing markers on a trial copy, and the reroute of a few nets
-  makes the router lose pin access on untouched scan enable nets (DRT-1231).
-  The markers lie between supply rails and untouched clock nets that carry
-  the tree's non-default rule (R10, section 5); taking the rule off before
-  the ECO's route has not been tried. Only the threshold-swap path of the ECO
-  is proven on this design.
-- repair_timing -sequence vt_swap crashes in the global router's callback, so
-  the ECO swaps cells by its own loop.
-- clk_core registers spread over 101 ps at SS after the tree.
+- The fan-out limit of 32 at placement was met with BUFx2 and BUFx3
+  repeaters on 19 to 32 loads. They made the crossbar and egress paths the
+  worst setup class at global routing (-43.7 ps) and left 62 pins over the
+  kit's 320 ps slew limit after routing, all behind four such repeaters and
+  one AO21x2. The ECO repairs setup by sizing; the repeaters' drive is not
+  yet chosen at placement.
+- The ECO's setup repair does not insert or remove buffers, since the resizer
+  builds such changes from global routes, which a routed net does not have
+  (RSZ-0074). `repair_timing -sequence vt_swap` crashes in the global
+  router's callback unless the global router is set up first in the session.
+- The ECO settings stand in their own section of `flow/eco.tcl` and not in
+  `flow/settings.tcl`.
+- The scan chains are about 45% longer (29.3 mm in all) since they follow
+  the leaf nets.
 - The scan shift constraints hold the resets deasserted, so capture cycles and
   a reset driven by the tester in test mode are not signed off.
 - The Murphi models were written beside the RTL, not before it, and they clear
   a bitmap bit as commit passes it, one cycle earlier than the RTL does.
-- One mutant in commit's look-ahead (commit.sv line 52, partition 7) survives
-  the bench. It only lowers the rate of a single partition at long bursts, and
-  the specification gives no bound that a port check could hold.
-- A probe measured 3.76 rows per cycle on uniform keys at bursts of 96 (one
-  seed), below the 3.864 that the queue model gives there.
+- A burst whose successor in the same partition becomes eligible only in its
+  last beat is followed by one idle egress cycle (3.840 rows per cycle for one
+  partition alone at bursts of 96).
+- `+test=hot_partition` now runs 83,813 clk_core cycles, about four times its
+  former gate-level simulation time.
 - The drop estimate at the floorplan joins each macro's supply pins into one
-  node; sign-off's ir check, which reads the routed grid, gives 2.74%.
+  node; sign-off's ir check, which reads the routed grid, gave 2.74%.
 - Each of the 1,024 macro mask pins, tied high, has its own tie cell.
 - The clk_cfg root delay chain names each buffer and its net alike; the ECO
   and final stages rename the nets before parasitics or views are written.
 - `flow/place.tcl` and `flow/helpers.tcl` count cells by flavour with the same
   loop.
 - DRC draws 68 of the die's 336 windows per run.
+- Yosys once waited forever on its ABC process in CI; synthesis now stops
+  after 30 minutes.
 
 ## Building
 
