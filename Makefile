@@ -86,10 +86,11 @@ synth: $(RESULTS)/1_synth.v
 $(STAMPS)/synth: flow/synth.tcl design.json $(RTL_FILES) FORCE
 	$(call stamp,$(BANK_QUEUE_DEPTH))
 
-# Yosys can wait forever on its ABC process (seen once in CI, both idle on a
-# pipe), so synthesis, which takes about 3 minutes, stops after 30.
+# With TERM unset or dumb, Yosys waited forever on its ABC process at the
+# same module in each of four runs, both idle on their pipe; with TERM=xterm
+# it finished every time. Synthesis, about 3 minutes, also stops after 30.
 $(RESULTS)/1_synth.v: $(STAMPS)/synth
-	$(call run,timeout 1800 yosys -c flow/synth.tcl,1_synth)
+	$(call run,TERM=xterm timeout 1800 yosys -c flow/synth.tcl,1_synth)
 
 # ------------------------------------------------------------------------------
 # Floorplan, power grid, placement
