@@ -628,28 +628,49 @@ proc pad_leaves {roots} {
 # Scan chain order by leaf net
 # ------------------------------------------------------------------------------
 
-# Flops of each chain from its scan input buffer along SI and QN
+# The flop whose SI a net reaches, directly or through buffers, and whether
+# directly
+proc next_scan_flop {net} {
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} { continue }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return [list $inst [expr {$index == 0}]]
+            }
+            if {[is_buffer $inst] && [signal_iterm $inst 1] ne "NULL"} {
+                lappend nets [[signal_iterm $inst 1] getNet]
+            }
+        }
+    }
+    return {}
+}
+
+# Flops of each chain from its scan input buffer along SI and QN, in segments
+# that a buffer between two flops separates
 proc scan_chains {} {
     set block [ord::get_db_block]
     set chains {}
     for {set chain 0} {1} {incr chain} {
         set buffer [$block findInst scan_in_buffer_$chain]
         if {$buffer eq "NULL"} { break }
-        set flops {}
+        set segments {}
+        set segment {}
         set net [[signal_iterm $buffer 1] getNet]
         while {1} {
-            set next ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-                    set next [$iterm getInst]
-                    break
-                }
+            lassign [next_scan_flop $net] flop direct
+            if {$flop eq ""} { break }
+            if {!$direct && [llength $segment]} {
+                lappend segments $segment
+                set segment {}
             }
-            if {$next eq ""} { break }
-            lappend flops $next
-            set net [[$next findITerm QN] getNet]
+            lappend segment $flop
+            set net [[$flop findITerm QN] getNet]
+            if {$net eq "NULL"} { break }
         }
-        lappend chains $chain $flops
+        if {[llength $segment]} { lappend segments $segment }
+        lappend chains $chain $segments
     }
     return $chains
 }
@@ -680,37 +701,46 @@ proc leaf_changes {flops} {
 # so derates and skew made those hops miss hold on the first trial, while
 # hops within a leaf net met it. Each chain visits the flops of one leaf net
 # in a row, leaf nets in the order the chain first reaches them. The first and
-# last flops stay, which keeps the placement stage's chain ends.
+# last flops of each segment stay, which keeps the chain ends and any repair
+# buffer between two segments.
+proc reorder_segment {flops} {
+    if {[llength $flops] < 3} { return $flops }
+    set first [lindex $flops 0]
+    set last [lindex $flops end]
+    set groups [dict create]
+    dict set groups [clock_net_name $first] {}
+    foreach flop [lrange $flops 1 end-1] {
+        dict lappend groups [clock_net_name $flop] $flop
+    }
+    set last_group [clock_net_name $last]
+    set middle {}
+    dict for {net members} $groups {
+        if {$net ne $last_group} { lappend middle {*}$members }
+    }
+    if {[dict exists $groups $last_group]} {
+        lappend middle {*}[dict get $groups $last_group]
+    }
+    set ordered [concat [list $first] $middle [list $last]]
+    foreach previous [lrange $ordered 0 end-1] flop [lrange $ordered 1 end] {
+        set input [$flop findITerm SI]
+        set output [[$previous findITerm QN] getNet]
+        if {[$input getNet] ne $output} {
+            $input disconnect
+            $input connect $output
+        }
+    }
+    return $ordered
+}
+
 proc reorder_chains {report_file} {
     set channel [open $report_file w]
     puts $channel [format "%5s %6s %12s %12s %12s %12s" chain flops "leaf changes" "after" "length um" "after"]
     set order_lines {}
-    dict for {chain flops} [scan_chains] {
-        set first [lindex $flops 0]
-        set last [lindex $flops end]
-        set groups [dict create]
-        dict set groups [clock_net_name $first] {}
-        foreach flop [lrange $flops 1 end-1] {
-            dict lappend groups [clock_net_name $flop] $flop
-        }
-        set last_group [clock_net_name $last]
-        set middle {}
-        dict for {net members} $groups {
-            if {$net ne $last_group} { lappend middle {*}$members }
-        }
-        if {[dict exists $groups $last_group]} {
-            lappend middle {*}[dict get $groups $last_group]
-        }
-        set ordered [concat [list $first] $middle [list $last]]
-        if {[llength $flops] < 3} { set ordered $flops }
-
-        foreach previous [lrange $ordered 0 end-1] flop [lrange $ordered 1 end] {
-            set input [$flop findITerm SI]
-            set output [[$previous findITerm QN] getNet]
-            if {[$input getNet] ne $output} {
-                $input disconnect
-                $input connect $output
-            }
+    dict for {chain segments} [scan_chains] {
+        set flops [concat {*}$segments]
+        set ordered {}
+        foreach segment $segments {
+            lappend ordered {*}[reorder_segment $segment]
         }
         puts $channel [format "%5d %6d %12d %12d %12.1f %12.1f" $chain [llength $flops] \
             [leaf_changes $flops] [leaf_changes $ordered] [chain_length $flops] [chain_length $ordered]]

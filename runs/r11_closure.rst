@@ -192,5 +192,76 @@ exports the flow's TEST_CONTROLS_FREE, which reached ``signoff run``, and
 ``constraints/func.sdc`` then leaves scan_en and test_mode free. The
 crossings check therefore failed on 3,954 paths from test_mode and on the
 reset bypass behind it. The Makefile now clears the variable for sign-off,
-CI and ``make test``, and the sign-off run was started again. Its result is
-not part of this record yet.
+CI and ``make test``.
+
+The second run (``make signoff BUILD=build/r11 THREADS=10``, folder
+``build/r11/signoff/bilby_hpart``, not recorded) ended SIGNOFF FAIL: 23
+checks pass, and routing, drc, lvs, slack, clocks and electrical fail. The
+following table gives its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R11
+     - R10
+   * - func setup WNS at SS / TT / FF
+     - +16.3 / +152.3 / +217.6 ps
+     - +18.9 / +142.5 / +188.5 ps
+   * - func hold WNS at SS / TT / FF
+     - +8.8 / +2.6 / -3.9 ps (13 endpoints at FF, clk_nb inputs)
+     - +17.2 / +9.4 / +4.0 ps
+   * - shift setup WNS at SS / TT / FF
+     - +6947 / +7094 / +7164 ps
+     - +6992 / +7115 / +7171 ps
+   * - Clock skew (sign-off), port register skew
+     - 42.4 ps, 25.4 ps
+     - 100.9 ps, 73.8 ps
+   * - Clock slew at TT
+     - 71.9 ps, 4 pins over 60 ps
+     - 76.3 ps, 6 pins
+   * - Router markers, DRC, LVS shorts
+     - 20, 1 (M3 corner spacing), 7
+     - 0, 0, 0
+   * - Pins over the 320 ps slew limit at SS
+     - 26
+     - 0
+   * - IR drop, power at TT
+     - 20.4 mV (2.91%), 106.3 mW
+     - 19.2 mV (2.74%), 105.4 mW
+   * - Cells, utilization, die
+     - 84,600, 51.1%, 33,144 um2
+     - 88,408, 51.7%, 33,144 um2
+
+Port register skew passes, so its pending row is removed. Clock slew misses
+only on the lane-0 register that the tree builder hung on a distant leaf
+(section 6). The routing, drc and lvs failures are the 20 markers of the
+ECO's reroute, the slew failures the four BUFx2 repeaters, and the hold
+misses inputs of clk_nb, where sign-off read up to 9 ps less hold than the
+ECO had left at its 5 ps margin.
+
+6. Still open after R11
+=======================
+
+* A register far from its leaf cluster. The tree builder put
+  ``g_lane[0].u_hash_lane.hash_partition[1]_reg`` (at 84.6, 113.8 um) on a
+  leaf net whose other 13 sinks lie at 31 to 37 um and 174 to 187 um, so its
+  clock pin sees 72 ps at TT. The tree stage moves sinks off branch nets, but
+  does not yet give such a stray sink a leaf buffer of its own.
+* Repeater drive. The fan-out limit of 32 at placement was met with BUFx2 and
+  BUFx3 repeaters. Their drive should be chosen at placement.
+* The ECO's reroute stall. A trial reroute (scratch, not in the flow) of the
+  31 nets of the 20 markers in a fresh session cleared them in four passes
+  (111, 10, 2, 0), in 28.5 minutes at 4 threads. The ECO's route step now
+  does the same: when markers remain, their nets lose their wires and the
+  step runs again in a new session (R12).
+* Scan chain reports. The project's scan shift check failed on chains 3,
+  12, 22 and 23: the tree stage's chain trace stopped where a repair buffer
+  sat between two flops, so ``5_1_scan_chains`` listed only the first part
+  of those chains (279, 227, 386 and 130 flops), and the reorder worked on
+  that part alone. The chains in the netlist are whole (550, 549, 514 and
+  514 flops; 0 of 12,721 scan flops off chain) and shifted without a
+  mismatch. The trace now follows buffers and reorders each buffered segment
+  on its own. A report written by the corrected trace from R11's final
+  database (scratch, not the flow's) made the check pass: 24 chains, 12,721
+  flops, 678 shift cycles.

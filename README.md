@@ -10,51 +10,49 @@ metal stack cut at M7, at 1.06 GHz, with 16 two-port slot memories.
 
 <img src="runs/r11_routed.png" width="240" alt="Routed layout of R11: macro rows on the north and south edges, logic between them">
 
-The design is **not signed off**. The RTL is frozen at commit 7255b01. R10,
-the last run judged by a full `signoff run`, ended SIGNOFF OPEN on two clock
-items (signoff/pending). R11 rebuilds the layout from the floorplan with the
-clock tree balanced by gated branch, the scan chains ordered by leaf net and
-hold repaired by class; its detailed route has no violation. Its ECO reached
-+10.9 ps at SS and +3.9 ps at FF at the final stage, but its reroute left 20
-router markers and 65 pins over the kit's slew limit remain. R11's sign-off
-run had not finished when this was written (runs/r11_closure.rst).
+The design is **not signed off**. The RTL is frozen at commit 7255b01. R11
+rebuilt the layout from the floorplan with the clock tree balanced by gated
+branch, the scan chains ordered by leaf net and hold repaired by class. Its
+sign-off run (`make signoff`, not recorded) ended SIGNOFF FAIL with 23 checks
+passing: the ECO's reroute left 20 router markers, four fan-out repeaters
+break the kit's slew limit, 13 clk_nb inputs miss hold at FF by up to 3.9 ps,
+and one register's clock pin sees 72 ps at TT. R12 repeats the ECO on R11's
+route with the fixes for the first three (runs/r11_closure.rst).
 
 ## Targets and results
 
-Each figure names the run in [runs/](runs/runs.rst) that produced it. R10 is
-the routed design of R9 after the ECO, judged by `signoff run` (folders
-`build/signoff/r9` and `build/signoff/r9b`, the second recorded in
-runs/signoff.csv), with timing from extracted parasitics. R11 figures come
-from the flow's stage reports in `build/r11` (commit 93c6205 for the stages
-up to routing).
+Each figure names the run in [runs/](runs/runs.rst) that produced it. R11 is
+the flow of commit 93c6205 to routing and the ECO of commit 4d4374b, in
+`build/r11`, judged by `make signoff` (folder `build/r11/signoff/bilby_hpart`).
+R10 is the routed design of R9 after the ECO, judged by two `signoff run`s,
+the second recorded in runs/signoff.csv.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| func, SS | 943 ps clk_core, 28 ps setup uncertainty | setup WNS +18.9 ps, TNS 0; hold +17.2 ps | R10 |
-| func, TT | | setup +142.5 ps, TNS 0; hold +9.4 ps | R10 |
-| func, FF | 8 ps hold uncertainty (28 ps between clk_core and clk_cfg) | setup +188.5 ps, TNS 0; hold +4.0 ps | R10 |
-| shift, SS / TT / FF | 10 ns | setup +6992 / +7115 / +7171 ps; hold +17.2 / +9.4 / +4.0 ps, with the resets held deasserted | R10 |
-| func after routing, before the ECO | | setup -33.6 ps at SS (TNS -272.5 ps, 38 endpoints), hold -3.7 ps at FF (25 endpoints); R10 had -34.2 and +3.3 | R11 |
-| clk_core register spread at SS | at most 50 ps (closure goal) | 42.8 ps extracted after routing, mean 376.4 ps (100.9 ps in R10) | R11 |
-| Clock slew at TT | at most 60 ps | 76.3 ps, 6 of 12,721 register clock pins over (pending) | R10 |
-| Port register skew | 47.2 ps of the clk_core mean | 73.8 ps at SS, 57.5 at TT, 47.9 at FF, one register (pending) | R10 |
-| Hold buffers | a few percent of the cells | 1,704 (2.0%) after global routing; 7,070 (8.0%) in R10 | R11 |
-| Power | workload run at TT | 105.4 mW (slot macros 63.2 mW, clock 11.1 mW, leakage 2.2 mW) | R10 |
-| Static IR drop | at most 3% per rail | VDD 19.2 mV (2.74%), VSS 19.1 mV (2.73%), fed on M7 at the north and south edges | R10 |
-| DRC, LVS | no violation | DRC 0 in 68 drawn windows; LVS 0 opens, 0 shorts of 90,214 nets; router 0 | R10 |
-| Detailed route | no violation | 0 markers after 71 minutes on 8 threads | R11 |
-| Sustained throughput | at least 3.8 rows per cycle | 3.998 | bench on the frozen RTL (R1, R2) |
-| Peak throughput | 4.0 rows per cycle | 4.000 | bench on the frozen RTL |
+| func, SS | 943 ps clk_core, 28 ps setup uncertainty | setup WNS +16.3 ps, TNS 0; hold +8.8 ps | R11 |
+| func, TT | | setup +152.3 ps, TNS 0; hold +2.6 ps | R11 |
+| func, FF | 8 ps hold uncertainty (28 ps between clk_core and clk_cfg) | setup +217.6 ps, TNS 0; hold -3.9 ps, 13 clk_nb input endpoints (open) | R11 |
+| shift, SS / TT / FF | 10 ns | setup +6947 / +7094 / +7164 ps; hold as func | R11 |
+| clk_core skew | at most 50 ps at SS (closure goal) | 42.4 ps (100.9 ps in R10) | R11 |
+| Port register skew | 47.2 ps of the clk_core mean | 25.4 ps (73.8 ps in R10) | R11 |
+| Clock slew at TT | at most 60 ps | 71.9 ps, 4 of 12,721 register clock pins over (pending) | R11 |
+| Hold buffers | a few percent of the cells | 1,884 (2.2%); 7,070 (8.0%) in R10 | R11 |
+| Electrical | kit limits | 26 pins over the 320 ps slew limit at SS (open) | R11 |
+| Power | workload run at TT | 106.3 mW (slot macros 63.2 mW, clock 12.9 mW, leakage 2.2 mW) | R11 |
+| Static IR drop | at most 3% per rail | 20.4 mV (2.91%), fed on M7 at the north and south edges | R11 |
+| Router, DRC, LVS | no violation | detailed route 0 markers, ECO reroute 20 (open); DRC 1 in 68 drawn windows; LVS 7 shorts | R11 |
+| Sustained throughput | at least 3.8 rows per cycle | 3.998 | R11 (bench) |
+| Peak throughput | 4.0 rows per cycle | 4.000 | R11 (bench) |
 | Rate per partition | bounds from the queue model (specification 5.2) | every bound met at bursts of 32, 64, 96 and 124, seeds 1 to 5, and each partition alone at 96 | R2, fourth run |
-| Bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass: 100% lines, 99.6% branches, 30 of 30 and 20 of 20 | R2, fourth run |
-| Netlist checks | equivalence, structure, crossings, gate-level bench | pass on the final netlist | R10 |
-| Size | about 50,000 cells, 16 macros | R11: 77,808 cells at synthesis, 84,419 after global routing; R10: 88,408 placed (planned size corrected, DR-7) | R11, R10 |
-| SLVT share | at most 32% of cells | 0.6% (498 cells) after global routing | R11 |
-| Die area | at most 33,145 um2 | 159.84 x 207.36 um = 33,144 um2 | R10, R11 |
-| Utilization, aspect | 48% start, 1.3 | 51.0% after global routing, 1.306 | R11 |
+| Bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass: 100% lines, 99.6% branches, 30 of 30 and 20 of 20 | R11 |
+| Netlist checks | equivalence, structure, crossings, gate-level bench | pass on the final netlist | R11 |
+| Size | about 50,000 cells, 16 macros | 77,808 cells at synthesis, 84,600 placed, 16 macros (planned size corrected, DR-7) | R11 |
+| SLVT share | at most 32% of cells | 0.6% (512 cells) | R11 |
+| Die area | at most 33,145 um2 | 159.84 x 207.36 um = 33,144 um2 | R11 |
+| Utilization, aspect | 48% start, 1.3 | 51.1% of the core, 1.306 | R11 |
 | Grid track share | M7 at most 40%, M6 at most 25% | M7 39.5%, M6 21.3% | R10, `check_floorplan.py` |
 | Pins | M4 and M5 | M5 north and south, M4 west and east | R10 |
-| Scan chains | at most 600 flops | 24 chains, longest 550; shift simulation passes on every chain | R10 |
+| Scan chains | at most 600 flops | 24 chains, longest 550, ordered by leaf net after the tree | R11 |
 | Derived kit, GDS | no M8, M9, V7, V8 | removed by `flow/kit/derive_kit.py`; none in the GDS (`check_gds.py`) | R10 |
 
 ## Status
@@ -69,13 +67,13 @@ reset simulation, outline, grid shares, SLVT share, pins, chains, clocks by
 domain and the GDS layers), each shown failing on a bad input by `make
 negatives`.
 
-Open: the two clock items of signoff/pending stay until a sign-off run of R11
-passes them. A probe of R11's tree with the check's own wire model (no
-extraction) still showed 81 ps of clock slew at TT on
-`g_lane[0].u_hash_lane.hash_partition[1]_reg`: the tree builder put that
-register on a leaf 50 to 70 um away from the rest of its cluster. The tree
-stage moves registers off branch nets but does not yet split such stray
-sinks.
+Open: clock slew (signoff/pending), the 20 router markers with the DRC and
+LVS findings they cause, 26 pins over the slew limit and 13 hold misses at
+FF, all in R11. The clock slew miss is one lane-0 register that the tree
+builder put on a leaf 50 to 70 um from its other sinks; the tree stage does
+not yet give such a stray sink a leaf of its own. The other three are
+addressed by the ECO of R12 (marker nets rerouted in a new session, slew
+drivers sized up, hold repaired to 10 ps).
 
 Known weaknesses, found by reasoning or by probes and not yet resolved:
 
