@@ -27,6 +27,10 @@ if {$eco_method ni {swap resize}} {
     error "the ECO method is swap or resize, not $eco_method"
 }
 
+# Hold is repaired to 10 ps at FF. On R11, sign-off read up to 9 ps less hold
+# on the clk_nb inputs than the ECO's repair at 5 ps had left.
+set eco_hold_margin     10
+
 # Layers on which the clock tree's non-default rule falls back to the layer's
 # own width and spacing before the reroute
 set eco_ndr_free_layers {M1 M2 M3}
@@ -98,6 +102,34 @@ if {$step eq "route"} {
     }
     set route_minutes [expr {([clock seconds] - $::env(ECO_ROUTE_START)) / 60.0}]
     set violations [drc_count $reports_dir/6_eco_drc.rpt]
+
+    # The router can stall on a few markers in one session (R11: 20 after 20
+    # passes), while the same nets routed again in a new session cleared them.
+    if {$violations > 0 && $attempt < $eco_route_attempts} {
+        set channel [open $reports_dir/6_eco_drc.rpt]
+        set names {}
+        foreach line [split [read $channel] \n] {
+            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                lappend names $name
+            }
+        }
+        close $channel
+        set report [open $reports_dir/6_eco_route.txt a]
+        foreach name [lsort -unique $names] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts $report [format "%-34s %s" "routed again for a marker" $name]
+        }
+        puts $report [format "%-34s %9d" "markers of attempt $attempt" $violations]
+        close $report
+        write_db $results_dir/6_eco_patch.odb
+        exec env ECO_ROUTE_ATTEMPT=[expr {$attempt + 1}] \
+            openroad -no_splash -exit -threads $::env(ROUTE_THREADS) [info script] >@ stdout 2>@ stderr
+        exit
+    }
     puts [format "eco: %d detailed route violations after %.1f min in %d attempts" \
         $violations $route_minutes $attempt]
 
@@ -152,6 +184,42 @@ proc cell_state {block} {
     }
     return $state
 }
+# Drivers of nets that break the kit's slew limit at SS, sized up in place.
+# The fan-out limit of placement left BUFx2 repeaters on 32 loads (R11).
+proc upsize_slew_drivers {} {
+    set sizes {2 3 4 5 6f 8 10 12}
+    set block [ord::get_db_block]
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators -scenes ss
+    set text [utl::redirectStringEnd]
+    set drivers [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} { continue }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq ""} { continue }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {$driver ne ""} { dict set drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] 1 }
+    }
+    set sized 0
+    set left {}
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^BUFx(\w+)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+            lappend left $name
+            continue
+        }
+        set index [lsearch -exact $sizes $size]
+        if {$index < 0 || $index == [llength $sizes] - 1} {
+            lappend left $name
+            continue
+        }
+        replace_cell $name BUFx[lindex $sizes [expr {$index + 2 < [llength $sizes] ? $index + 2 : $index + 1}]]_ASAP7_75t_$flavour
+        incr sized
+    }
+    puts "eco: $sized slew-limited drivers sized up, [llength $left] left: [lrange $left 0 9]"
+}
+
 set before [cell_state $block]
 
 # ------------------------------------------------------------------------------
@@ -365,6 +433,7 @@ if {!$timing_met || $eco_method eq "resize"} {
     global_route -congestion_iterations $grt_congestion_iterations \
         -congestion_report_file $reports_dir/6_eco_congestion_repair.rpt
     global_route -start_incremental
+    upsize_slew_drivers
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
     repair_timing -setup -setup_margin $eco_resize_margin -max_utilization $max_utilization \
         -skip_buffering -skip_buffer_removal

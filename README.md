@@ -88,9 +88,14 @@ Known weaknesses, found by reasoning or by probes and not yet resolved:
   (RSZ-0074). `repair_timing -sequence vt_swap` crashes in the global
   router's callback unless the global router is set up first in the session.
 - The ECO settings stand in their own section of `flow/eco.tcl` and not in
-  `flow/settings.tcl`.
+  `flow/settings.tcl`, including a hold margin of 10 ps that overrides the
+  5 ps there.
 - The scan chains are about 45% longer (29.3 mm in all) since they follow
   the leaf nets.
+- R11's chain reports list four chains short (the trace stopped at a repair
+  buffer), so the project's scan shift check fails there although the
+  chains shift correctly; the trace is fixed for the next tree stage
+  (runs/r11_closure.rst, section 6).
 - The scan shift constraints hold the resets deasserted, so capture cycles and
   a reset driven by the tester in test mode are not signed off.
 - The Murphi models were written beside the RTL, not before it, and they clear
@@ -108,8 +113,9 @@ Known weaknesses, found by reasoning or by probes and not yet resolved:
 - `flow/place.tcl` and `flow/helpers.tcl` count cells by flavour with the same
   loop.
 - DRC draws 68 of the die's 336 windows per run.
-- Yosys once waited forever on its ABC process in CI; synthesis now stops
-  after 30 minutes.
+- Yosys waits forever on its ABC process when TERM is unset or dumb (four
+  runs, same module); synthesis runs with TERM=xterm and stops after 30
+  minutes.
 
 ## Building
 
