@@ -534,6 +534,48 @@ proc leaf_sinks {root} {
     return $moved
 }
 
+# The tree builder can put a sink on a leaf net far from the leaf's other
+# sinks (R11: 50 to 70 um, 72 ps of slew at TT). Such a sink gets a leaf
+# buffer of its own beside it, driven from the net above the leaf.
+proc stray_sinks {root limit_um} {
+    global stray_buffer
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $stray_buffer]
+    lassign [buffer_tree $root] nets parent sinks
+    set count 0
+    foreach leaf [leaf_nets $nets $sinks] {
+        set driver [[$leaf getFirstOutput] getInst]
+        set input [signal_iterm $driver 0]
+        if {$input eq "NULL"} { continue }
+        set members [dict get $sinks $leaf]
+        if {[llength $members] < 2} { continue }
+        set xs [lsort -integer [lmap iterm $members {lindex [center [$iterm getInst]] 0}]]
+        set ys [lsort -integer [lmap iterm $members {lindex [center [$iterm getInst]] 1}]]
+        set middle [expr {[llength $members] / 2}]
+        set median_x [lindex $xs $middle]
+        set median_y [lindex $ys $middle]
+        foreach iterm $members {
+            lassign [center [$iterm getInst]] x y
+            set distance [expr {(abs($x - $median_x) + abs($y - $median_y)) / double($dbu)}]
+            if {$distance <= $limit_um} { continue }
+            set name [$leaf getName]_stray_[incr count]
+            set buffer [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block $name]
+            $net setSigType CLOCK
+            $iterm disconnect
+            $iterm connect $net
+            [$buffer findITerm A] connect [$input getNet]
+            [$buffer findITerm Y] connect $net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            puts [format "stray_sinks: %s %.1f um from its leaf's sinks, on a buffer of its own" \
+                [[$iterm getInst] getName] $distance]
+        }
+    }
+    return $count
+}
+
 # Gate output nets on a clock's tree
 proc gate_roots {clock_name} {
     set block [ord::get_db_block]
@@ -903,10 +945,12 @@ if {$step eq "tree"} {
         if {$term eq "NULL"} { continue }
         set root [$term getNet]
         set moved [leaf_sinks $root]
+        set strays [stray_sinks $root $stray_distance]
         foreach gate_root [gate_roots $clock_name] {
             incr moved [leaf_sinks $gate_root]
+            incr strays [stray_sinks $gate_root $stray_distance]
         }
-        puts "leaf_sinks: $clock_name, $moved sinks moved off branch nets"
+        puts "leaf_sinks: $clock_name, $moved sinks moved off branch nets, $strays stray sinks on buffers of their own"
     }
 
     set pins {}

@@ -142,6 +142,11 @@ set cts_cluster_size     20
 set cts_density_bin        10
 set cts_density_percentile 25
 
+# A sink this far (um) from the median of its leaf's sinks gets a leaf buffer
+# of its own
+set stray_distance         30
+set stray_buffer           BUFx4_ASAP7_75t_L
+
 # Macro clock pins leave the tree builder and return after it, each behind a
 # buffer of its own
 set macro_clock_pins     {wclk rclk}

@@ -265,3 +265,10 @@ ECO had left at its 5 ps margin.
   on its own. A report written by the corrected trace from R11's final
   database (scratch, not the flow's) made the check pass: 24 chains, 12,721
   flops, 678 shift cycles.
+* Stray sinks. The tree stage now gives a sink more than 30 um from the
+  median of its leaf's sinks a BUFx4 of its own, driven from the net above
+  the leaf (``stray_sinks``). Run on R11's tree database in a scratch
+  session, it found 36 such sinks (the ingress last and lane registers among
+  them) and took the slew at ``g_lane[0].u_hash_lane.hash_partition[1]_reg``
+  from 87.9 to 16.8 ps at SS on the placement estimate. Its effect on the
+  arrivals was not measured, and no flow run has used it.

@@ -70,8 +70,10 @@ negatives`.
 Open: clock slew (signoff/pending), the 20 router markers with the DRC and
 LVS findings they cause, 26 pins over the slew limit and 13 hold misses at
 FF, all in R11. The clock slew miss is one lane-0 register that the tree
-builder put on a leaf 50 to 70 um from its other sinks; the tree stage does
-not yet give such a stray sink a leaf of its own. The other three are
+builder put on a leaf 50 to 70 um from its other sinks. The tree stage now
+gives such a stray sink a leaf buffer of its own (on R11's tree database, 36
+sinks, and 88 to 17 ps at SS on the placement estimate), but no flow run has
+used it yet. The other three are
 addressed by the ECO of R12 (marker nets rerouted in a new session, slew
 drivers sized up, hold repaired to 10 ps).
 
