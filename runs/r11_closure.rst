@@ -272,3 +272,18 @@ ECO had left at its 5 ps margin.
   them) and took the slew at ``g_lane[0].u_hash_lane.hash_partition[1]_reg``
   from 87.9 to 16.8 ps at SS on the placement estimate. Its effect on the
   arrivals was not measured, and no flow run has used it.
+
+7. R12: the ECO again on R11's route
+====================================
+
+R12 runs the ECO stage of commit 1fe150e by hand (``ECO_STEP=extract``, then
+``repair``, with the make flow's environment and ``build/r12``, a copy of
+``build/r11`` up to fill), since a stage's stamp holds its folder's paths and
+``make`` in a copied folder starts again from the floorplan. Its repair sized
+up the four BUFx2 repeaters (the AO21x2 was left), added 698 cells, mostly
+hold buffers for the 10 ps margin, and resized 29, for +15.8 ps at SS and
++10.0 ps at FF on the estimate. The reroute of 1,421 nets ran 1,706, 107,
+68, 52, 51, 51, 44, 44, 44 and 44 markers in its first ten passes, at about
+three minutes a pass. It had not finished when this record was written, so
+R12 has no final database, GDS or sign-off run, and the marker retry in a new
+session has not been seen to run inside the stage.

@@ -135,3 +135,14 @@ from the frozen RTL.
      - 20 (ECO reroute)
      - 84,600 cells, 51.1%
      - r11_closure.rst
+   * - R12
+     - 1fe150e (ECO), on R11's route
+     - ECO with marker reroute, slew sizing and 10 ps hold margin, run by hand
+     - +15.8 (ECO estimate)
+     - 0
+     - +10.0 (FF, estimate)
+     - -
+     - 44 after 10 of 20 passes, not finished
+     - -
+     - r11_closure.rst, section 7
+
