@@ -276,14 +276,20 @@ ECO had left at its 5 ps margin.
 7. R12: the ECO again on R11's route
 ====================================
 
-R12 runs the ECO stage of commit 1fe150e by hand (``ECO_STEP=extract``, then
-``repair``, with the make flow's environment and ``build/r12``, a copy of
-``build/r11`` up to fill), since a stage's stamp holds its folder's paths and
-``make`` in a copied folder starts again from the floorplan. Its repair sized
-up the four BUFx2 repeaters (the AO21x2 was left), added 698 cells, mostly
-hold buffers for the 10 ps margin, and resized 29, for +15.8 ps at SS and
-+10.0 ps at FF on the estimate. The reroute of 1,421 nets ran 1,706, 107,
-68, 52, 51, 51, 44, 44, 44 and 44 markers in its first ten passes, at about
-three minutes a pass. It had not finished when this record was written, so
-R12 has no final database, GDS or sign-off run, and the marker retry in a new
-session has not been seen to run inside the stage.
+R12 runs the ECO stage of commit 1fe150e and the final stage by hand
+(``ECO_STEP=extract``, ``repair``, then ``FINISH_STEP=final``, with the make
+flow's environment and ``build/r12``, a copy of ``build/r11`` up to fill),
+since a stage's stamp holds its folder's paths and ``make`` in a copied
+folder starts again from the floorplan. Its repair sized up the four BUFx2
+repeaters (the AO21x2 was left), added 698 cells, mostly hold buffers for
+the 10 ps margin, and resized 29, for +15.8 ps at SS and +10.0 ps at FF on
+the estimate. The first route attempt on 1,421 nets stalled at 44 to 78
+markers over 20 passes. The second, in a new session with the 108 nets of
+those markers unrouted, went 472, 27, 12, 4, 4 and 0: the reroute ended with
+0 markers after 71.5 minutes in two attempts (``6_eco_route.txt``).
+
+The final stage (``7_final.txt``) reads setup +10.7 ps at SS (TNS 0) and
++213.6 ps at FF, hold +21.0 ps at SS and +5.0 ps at FF, clk_core spread
+43.3 ps at SS, 85,117 cells with 2,401 hold buffers (2.8%) and 512 SLVT
+(0.6%), utilization 51.2%, and 2 pins over the slew limit (the AO21x2's
+net). The GDS, the views and a sign-off run of R12 were not made.

@@ -137,12 +137,12 @@ from the frozen RTL.
      - r11_closure.rst
    * - R12
      - 1fe150e (ECO), on R11's route
-     - ECO with marker reroute, slew sizing and 10 ps hold margin, run by hand
-     - +15.8 (ECO estimate)
+     - ECO with marker reroute, slew sizing and 10 ps hold margin, and final stage, run by hand; no GDS or sign-off
+     - +10.7 (final stage, extracted)
      - 0
-     - +10.0 (FF, estimate)
+     - +5.0 (FF)
      - -
-     - 44 after 10 of 20 passes, not finished
-     - -
+     - 0 (ECO reroute, two attempts)
+     - 85,117 cells, 51.2%
      - r11_closure.rst, section 7
 

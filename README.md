@@ -17,8 +17,10 @@ sign-off run (`make signoff`, not recorded) ended SIGNOFF FAIL with 23 checks
 passing: the ECO's reroute left 20 router markers, four fan-out repeaters
 break the kit's slew limit, 13 clk_nb inputs miss hold at FF by up to 3.9 ps,
 and one register's clock pin sees 72 ps at TT. R12 repeats the ECO on R11's
-route with the fixes for the first three; its reroute had not finished at
-this writing (runs/r11_closure.rst, section 7). A local `.ci/run` on a clean
+route with the fixes for the first three: its reroute ends with 0 markers in
+two sessions, and its final stage reads +10.7 ps at SS, +5.0 ps hold at FF
+and 2 pins over the slew limit, but it has no GDS or sign-off run yet
+(runs/r11_closure.rst, section 7). A local `.ci/run` on a clean
 clone of b89efe0 with an empty HOME passed 6 of 6 steps. Later commits change
 the tree and ECO stages, which CI does not run, and add two tree settings to
 `flow/settings.tcl`, which CI's stages read but do not use; CI has not been
@@ -79,8 +81,8 @@ builder put on a leaf 50 to 70 um from its other sinks. The tree stage now
 gives such a stray sink a leaf buffer of its own (on R11's tree database, 36
 sinks, and 88 to 17 ps at SS on the placement estimate), but no flow run has
 used it yet. The other three are addressed by the ECO of commit 1fe150e (marker nets rerouted in a new
-session, slew drivers sized up, hold repaired to 10 ps), which R12 runs; R12
-has no result yet.
+session, slew drivers sized up, hold repaired to 10 ps), which R12 ran to its
+final stage.
 
 Known weaknesses, found by reasoning or by probes and not yet resolved:
 
