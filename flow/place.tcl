@@ -50,6 +50,31 @@ if {$step eq "global"} {
 # Repair and legalization
 # ------------------------------------------------------------------------------
 
+# repair_design splits a high fan-out net with BUFx2 and BUFx3 repeaters, each
+# left with up to place_max_fanout loads. In R11 such repeaters on the egress
+# load enable and on m_axis_tready set the worst setup classes after routing.
+# Each small buffer is sized by its load count: sizes is a list of
+# {minimum_loads drive} pairs, largest first.
+proc size_repeaters {sizes} {
+    set sized [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^BUFx(2|3)_ASAP7_75t_(L|SL|R)$} $master -> drive flavour]} { continue }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} { continue }
+        set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        foreach pair $sizes {
+            lassign $pair minimum target
+            if {$loads >= $minimum} {
+                replace_cell [$inst getName] BUFx${target}_ASAP7_75t_$flavour
+                dict incr sized BUFx$target
+                break
+            }
+        }
+    }
+    puts "place: repeaters sized by load: $sized"
+}
+
 if {$step eq "finish"} {
     load_stage $results_dir/4_3_stitch.odb $::env(SDC_FUNC)
     check_constraints $reports_dir/4_4_constraints.txt "/SE\$|$async_first_stages"
@@ -57,6 +82,7 @@ if {$step eq "finish"} {
 
     set_max_fanout $place_max_fanout [current_design]
     repair_design -max_utilization $max_utilization
+    size_repeaters $repeater_sizes
 
     set_placement_padding -global -left $place_pad_left -right $place_pad_right
     detailed_placement

@@ -128,6 +128,10 @@ set setup_margin       0.0
 set place_max_fanout   32
 set max_utilization    70
 
+# Drive of the small repeaters that repair_design leaves, by load count
+# ({minimum_loads drive}, largest first): see size_repeaters in place.tcl.
+set repeater_sizes     {{24 6f} {12 4f}}
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
