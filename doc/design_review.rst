@@ -2,9 +2,8 @@
 Bilby-HPART design review
 =========================
 
-Before design work began, the design was reviewed against the specification's
-targets by reviewers who had no part in it, working concrete cases through it
-step by step. Each finding in the following table was shown with a failing
+Before design work began, the plan was reviewed against the specification's
+targets by reading it and working concrete cases through it step by step. Each finding in the following table was shown with a failing
 case, and the specification carries its fix. Findings DR-8 and DR-9 came
 from later work and not from that review. DR-8 was found by a unit bench of the
 read side, and DR-9 on the first power grid. DR-10, DR-11 and DR-13 came from

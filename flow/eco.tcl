@@ -184,8 +184,9 @@ proc cell_state {block} {
     }
     return $state
 }
-# Drivers of nets that break the kit's slew limit at SS, sized up in place.
-# The fan-out limit of placement left BUFx2 repeaters on 32 loads (R11).
+# Drivers of nets that break the kit's slew limit at SS. A buffer is sized
+# up in place. Any other cell gets a BUFx6f beside it that takes over its
+# loads, since R12's last misses sat on an AO21x2, which has no larger size.
 proc upsize_slew_drivers {} {
     set sizes {2 3 4 5 6f 8 10 12}
     set block [ord::get_db_block]
@@ -198,15 +199,26 @@ proc upsize_slew_drivers {} {
         set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
         if {$pin eq ""} { continue }
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-        if {$driver ne ""} { dict set drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] 1 }
+        if {$driver ne ""} { dict set drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] $driver }
     }
     set sized 0
+    set buffered 0
     set left {}
+    set dbu [$block getDbUnitsPerMicron]
     foreach name [dict keys $drivers] {
         set inst [$block findInst $name]
         set master [[$inst getMaster] getName]
         if {![regexp {^BUFx(\w+)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
-            lappend left $name
+            set output [dict get $drivers $name]
+            if {[llength $output] != 1 || ![regexp {_75t_(L|SL|R)$} $master -> flavour]} {
+                lappend left $name
+                continue
+            }
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$flavour -net [get_nets -of_objects $output] \
+                -buffer_name eco_slew_buffer -net_name eco_slew_net \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            incr buffered
             continue
         }
         set index [lsearch -exact $sizes $size]
@@ -217,7 +229,7 @@ proc upsize_slew_drivers {} {
         replace_cell $name BUFx[lindex $sizes [expr {$index + 2 < [llength $sizes] ? $index + 2 : $index + 1}]]_ASAP7_75t_$flavour
         incr sized
     }
-    puts "eco: $sized slew-limited drivers sized up, [llength $left] left: [lrange $left 0 9]"
+    puts "eco: $sized slew-limited drivers sized up, $buffered buffered, [llength $left] left: [lrange $left 0 9]"
 }
 
 set before [cell_state $block]
