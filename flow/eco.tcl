@@ -27,9 +27,10 @@ if {$eco_method ni {swap resize}} {
     error "the ECO method is swap or resize, not $eco_method"
 }
 
-# Hold is repaired to 10 ps at FF. On R11, sign-off read up to 9 ps less hold
-# on the clk_nb inputs than the ECO's repair at 5 ps had left.
-set eco_hold_margin     10
+# Hold is repaired to 15 ps at FF. Sign-off read 7.8 ps less hold than the
+# final stage on R11's clk_nb inputs, and R12's reroute left 5 ps less than
+# the ECO's margin of 10 ps.
+set eco_hold_margin     15
 
 # Layers on which the clock tree's non-default rule falls back to the layer's
 # own width and spacing before the reroute
