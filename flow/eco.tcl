@@ -27,10 +27,11 @@ if {$eco_method ni {swap resize}} {
     error "the ECO method is swap or resize, not $eco_method"
 }
 
-# Hold is repaired to 15 ps at FF. Sign-off read 7.8 ps less hold than the
+# Hold is repaired to 14 ps at FF. Sign-off read 7.8 ps less hold than the
 # final stage on R11's clk_nb inputs, and R12's reroute left 5 ps less than
-# the ECO's margin of 10 ps.
-set eco_hold_margin     15
+# the ECO's margin of 10 ps. On R13's route, 14 ps took 1,519 buffers and
+# 15 ps 2,010, and both left the worst endpoint at 13.8 ps.
+set eco_hold_margin     14
 
 # Layers on which the clock tree's non-default rule falls back to the layer's
 # own width and spacing before the reroute
@@ -447,6 +448,11 @@ if {!$timing_met || $eco_method eq "resize"} {
         -congestion_report_file $reports_dir/6_eco_congestion_repair.rpt
     global_route -start_incremental
     upsize_slew_drivers
+
+    # The resizer legalizes its new cells itself, so the padding is set first.
+    # Without it, the hold buffers of R13 at a 12 ps margin were packed against
+    # the locked cells, and the padding check failed on 320 of them.
+    set_placement_padding -global -left $place_pad_left -right $place_pad_right
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
     repair_timing -setup -setup_margin $eco_resize_margin -max_utilization $max_utilization \
         -skip_buffering -skip_buffer_removal
