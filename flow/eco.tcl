@@ -33,6 +33,12 @@ if {$eco_method ni {swap resize}} {
 # 15 ps 2,010, and both left the worst endpoint at 13.8 ps.
 set eco_hold_margin     14
 
+# Leaves of clk_core whose registers arrive this much before the register mean
+# at SS (ps) get delay buffers of about this step each. Extraction after
+# routing put the ingress input gate's leaves of R13 up to 29 ps early.
+set eco_leaf_threshold  10
+set eco_leaf_step       16
+
 # Layers on which the clock tree's non-default rule falls back to the layer's
 # own width and spacing before the reroute
 set eco_ndr_free_layers {M1 M2 M3}
@@ -314,6 +320,67 @@ set clock_nets {}
 if {$eco_clock_sinks} {
     set clock_nets [fix_clock_sinks $eco_clock_slew_ps]
 }
+
+# ------------------------------------------------------------------------------
+# Early clock leaves
+# ------------------------------------------------------------------------------
+
+# Register arrivals of one clock at SS (ps) by leaf net, with their mean and
+# range. Macro clock pins lead on purpose and are left out.
+proc leaf_arrivals {clock_name} {
+    global macro_master
+    set leaves [dict create]
+    set all {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+        if {$clock ne $clock_name} { continue }
+        dict for {pin corners} $pins {
+            if {![dict exists $corners ss] || [[[$pin instance] cell] name] eq $macro_master} { continue }
+            set value [expr {[dict get $corners ss] * 1e12}]
+            set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+            dict lappend leaves [[$iterm getNet] getName] $value
+            lappend all $value
+        }
+    }
+    return [list [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] \
+        [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $leaves]
+}
+
+# The tree stage balances the gated branches on the placement estimate, and
+# extraction moves them apart again. A leaf buffer whose registers arrive
+# early gets delay buffers ahead of it, placed beside it.
+proc pad_early_leaves {clock_name threshold step} {
+    global delay_buffer
+    set block [ord::get_db_block]
+    lassign [leaf_arrivals $clock_name] mean low high leaves
+    set added 0
+    set padded 0
+    dict for {name values} $leaves {
+        set early [expr {$mean - [tcl::mathop::+ {*}$values] / [llength $values]}]
+        if {$early < $threshold} { continue }
+        set output [[$block findNet $name] getFirstOutput]
+        if {$output eq "NULL" || ![regexp {^BUFx} [[[$output getInst] getMaster] getName]]} { continue }
+        set driver [$output getInst]
+        set input [$driver findITerm A]
+        lassign [$driver getLocation] x y
+        for {set index 0} {$index < int($early / $step + 0.5)} {incr index} {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] ${name}_late_[incr added]]
+            set net [odb::dbNet_create $block ${name}_late_${added}_net]
+            $net setSigType CLOCK
+            set upstream [$input getNet]
+            $input disconnect
+            $input connect $net
+            [$buffer findITerm A] connect $upstream
+            [$buffer findITerm Y] connect $net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        }
+        incr padded
+    }
+    puts [format "eco: %s registers at %.1f to %.1f ps at SS, mean %.1f ps; %d early leaves, %d delay buffers" \
+        $clock_name $low $high $mean $padded $added]
+}
+
+pad_early_leaves clk_core $eco_leaf_threshold $eco_leaf_step
 
 # Cells that drive a data pin on the given paths. Path objects do not outlive
 # a timing update, so the cells are collected before any swap.
