@@ -467,6 +467,9 @@ if {$eco_method eq "swap" && [sta::worst_slack -min -scene ff] < 0} {
 
 set swapped 0
 foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        continue
+    }
     set master [[$inst getMaster] getName]
     set old [lindex [dict get $before [$inst getName]] 0]
     if {$master ne $old} {
