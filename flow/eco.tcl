@@ -380,7 +380,6 @@ proc pad_early_leaves {clock_name threshold step} {
         $clock_name $low $high $mean $padded $added]
 }
 
-pad_early_leaves clk_core $eco_leaf_threshold $eco_leaf_step
 
 # Cells that drive a data pin on the given paths. Path objects do not outlive
 # a timing update, so the cells are collected before any swap.
@@ -511,6 +510,25 @@ set before [cell_state $block]
 # first and routes only the nets without wires.
 if {!$timing_met || $eco_method eq "resize"} {
     remove_fillers
+
+    # The delay buffers are legalized with every other cell fixed, before the
+    # resizer's incremental session, whose legalization moves only its own
+    # cells and left all 82 on their leaf buffers in R13.
+    pad_early_leaves clk_core $eco_leaf_threshold $eco_leaf_step
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend fixed $inst
+        }
+    }
+    set_placement_padding -global -left $place_pad_left -right $place_pad_right
+    detailed_placement
+    foreach inst $fixed {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
     foreach {layer adjustment} $grt_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
