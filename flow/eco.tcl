@@ -39,6 +39,11 @@ set eco_hold_margin     14
 set eco_leaf_threshold  10
 set eco_leaf_step       16
 
+# Passes of each reroute session. In R13 the first session stalled at 100
+# markers after eight passes, and the twelfth pass grew past 40 GB and was
+# killed. Markers left after these passes are routed again in a new session.
+set eco_route_passes    10
+
 # Layers on which the clock tree's non-default rule falls back to the layer's
 # own width and spacing before the reroute
 set eco_ndr_free_layers {M1 M2 M3}
