@@ -223,18 +223,33 @@ $(REPORTS)/7_final.png: flow/picture.py $(RESULTS)/7_final.odb
 # ------------------------------------------------------------------------------
 
 VIEWS            := $(RESULTS)/views
+VIEWS_CHECK_DIR  ?= $(BUILD)/views_check
+
+.PHONY: views-check views-negatives
 
 views: $(VIEWS)/$(DESIGN)_ff.lib
 
-$(VIEWS)/$(DESIGN)_ff.lib: flow/views.tcl $(FLOW_COMMON) $(RESULTS)/7_final.gds $(SDC_FUNC)
+# Timing models and the written constraints follow the sign-off constraints,
+# so TEST_CONTROLS_FREE is dropped and scan_en and test_mode are held at 0.
+$(VIEWS)/$(DESIGN)_ff.lib: flow/views.tcl $(FLOW_COMMON) $(RESULTS)/7_final.gds $(SDC_FUNC) $(SDC_SHIFT)
 	$(call run,VIEW_STEP=abstract $(OPENROAD) flow/views.tcl,8_abstract)
-	$(call run,VIEW_STEP=ss HANDOFF_VIEW=1 $(OPENROAD) flow/views.tcl,8_liberty_ss)
-	$(call run,VIEW_STEP=ff HANDOFF_VIEW=1 $(OPENROAD) flow/views.tcl,8_liberty_ff)
+	$(call run,VIEW_STEP=ss HANDOFF_VIEW=1 env -u TEST_CONTROLS_FREE $(OPENROAD) flow/views.tcl,8_liberty_ss)
+	$(call run,VIEW_STEP=tt HANDOFF_VIEW=1 env -u TEST_CONTROLS_FREE $(OPENROAD) flow/views.tcl,8_liberty_tt)
+	$(call run,VIEW_STEP=ff HANDOFF_VIEW=1 env -u TEST_CONTROLS_FREE $(OPENROAD) flow/views.tcl,8_liberty_ff)
+	$(call run,VIEW_STEP=func env -u TEST_CONTROLS_FREE $(OPENROAD) flow/views.tcl,8_sdc_func)
+	$(call run,VIEW_STEP=shift env -u TEST_CONTROLS_FREE $(OPENROAD) flow/views.tcl,8_sdc_shift)
 	cp $(RESULTS)/7_final.gds $(VIEWS)/$(DESIGN).gds
-	cp $(RESULTS)/7_final.v $(VIEWS)/$(DESIGN).v
-	cp $(RESULTS)/7_final.sdc $(VIEWS)/$(DESIGN).sdc
 	cp $(RESULTS)/7_final_ss.spef $(VIEWS)/$(DESIGN)_ss.spef
 	cp $(RESULTS)/7_final_ff.spef $(VIEWS)/$(DESIGN)_ff.spef
+
+# Each view read back by a consumer, and each read-back on a bad input
+views-check: views
+	VIEWS=$(VIEWS) KIT_LEF=$(KIT_LEF) PLATFORM=$(PLATFORM) OUT=$(VIEWS_CHECK_DIR) THREADS=$(THREADS) \
+	    env -u TEST_CONTROLS_FREE bash scripts/views/check_views.sh
+
+views-negatives: views
+	VIEWS=$(VIEWS) KIT_LEF=$(KIT_LEF) PLATFORM=$(PLATFORM) OUT=$(VIEWS_CHECK_DIR)/negative THREADS=$(THREADS) \
+	    env -u TEST_CONTROLS_FREE bash scripts/views/negatives.sh
 
 # ------------------------------------------------------------------------------
 # Sign-off and the project's own checks

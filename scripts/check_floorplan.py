@@ -18,6 +18,8 @@ from pathlib import Path
 import odb
 import openroad
 
+from interfaces import EDGE_LAYERS, PORT_EDGES
+
 # ------------------------------------------------------------------------------
 # Targets of the specification
 # ------------------------------------------------------------------------------
@@ -36,17 +38,6 @@ SCAN_CHAIN_LIMIT = 600
 # reaches further above the starting figure than below it.
 BAND_BELOW = 3.0
 BAND_ABOVE = 5.0
-
-# Pin edge and layer by interface
-EDGE_LAYERS = {"north": "M5", "south": "M5", "west": "M4", "east": "M4"}
-PORT_EDGES = [
-    (r"s_axis_", "north"),
-    (r"m_axis_", "south"),
-    (r"s_axil_", "south"),
-    (r"(clk_core|clk_cfg|rst_core_n|rst_cfg_n|scan_en|test_mode)$", "south"),
-    (r"(nb_in_|clk_nb$|rst_nb_n$)", "west"),
-    (r"nb_out_", "east"),
-]
 
 SETTINGS = ["core_utilization", "core_aspect", "macro_master", "macro_halo", "bank_channel",
             "north_banks", "south_banks", "min_routing_layer", "max_routing_layer",

@@ -2,10 +2,12 @@
 # check_gds.py   No geometry above M7 in the final GDS
 # ------------------------------------------------------------------------------
 
-"""Run as: $PYTHON_EXE scripts/check_gds.py GDS [--top NAME] [--layer-map LYT]
+"""Run as: $PYTHON_EXE scripts/check_gds.py GDS [--top NAME] [--layer-map LYT] [--known-layers LYP_OR_LYT]...
 
-Exit status 0 when every item holds, 1 when one fails, 2 when the file
-cannot be read.
+With --known-layers (the platform's KLayout/asap7.lyp and asap7.lyt for the
+GDS view), every layer in use must be named in one of those maps. Exit
+status 0 when every item holds, 1 when one fails, 2 when a file cannot be
+read.
 """
 
 import argparse
@@ -20,7 +22,7 @@ import klayout.db as kdb
 # ------------------------------------------------------------------------------
 
 # GDS layer numbers of the stock ASAP7 map
-REMOVED = {75: "V7", 80: "M8", 85: "V8", 90: "M9"}
+REMOVED = {75: "V7", 80: "M8", 85: "V8", 90: "M9", 95: "V9"}
 TOP_METAL = (70, "M7")
 TOP_CELL = "bilby_hpart"
 
@@ -58,7 +60,25 @@ def check_layer_map(report, path):
                 if not (removed or taken) else f"names {sorted(removed)[:4]}, numbers {sorted(taken)[:4]}")
 
 
-def check_layout(report, path, top):
+def read_known_layers(paths):
+    """GDS layer numbers named by the layer properties (.lyp) or the LEF/DEF
+    layer map (.lyt) of the platform."""
+    known = set()
+    for path in paths:
+        if not path.is_file():
+            raise Unreadable(f"{path} does not exist")
+        text = path.read_text()
+        numbers = re.findall(r"<name>\s*(\d+)\s*/\s*\d+\s+\S+[^<]*</name>", text)
+        numbers += [number for _, number in re.findall(r"'([\w.]+)\s*:\s*(\d+)/\d+'", text)]
+        if not numbers:
+            raise Unreadable(f"{path} holds no layer entry")
+        known.update(int(number) for number in numbers)
+    if TOP_METAL[0] not in known:
+        raise Unreadable(f"{', '.join(map(str, paths))} name no {TOP_METAL[1]}")
+    return known
+
+
+def check_layout(report, path, top, known=None):
     if not path.is_file():
         raise Unreadable(f"{path} does not exist")
     layout = kdb.Layout()
@@ -75,6 +95,8 @@ def check_layout(report, path, top):
                 else f"top cells {tops[:4]}, wanted only {top}")
 
     found = {}
+    used = set()
+    unnamed = {}
     top_metal = 0
     for index in layout.layer_indexes():
         info = layout.get_info(index)
@@ -82,6 +104,10 @@ def check_layout(report, path, top):
             shapes = cell.shapes(index).size()
             if not shapes:
                 continue
+            key = f"{info.layer}/{info.datatype}"
+            used.add(key)
+            if known is not None and info.layer not in known:
+                unnamed[key] = unnamed.get(key, 0) + shapes
             if info.layer in REMOVED:
                 found.setdefault(f"{REMOVED[info.layer]} {info.layer}/{info.datatype}", []).append((cell.name, shapes))
             elif info.layer == TOP_METAL[0]:
@@ -98,6 +124,12 @@ def check_layout(report, path, top):
     report.item(f"{TOP_METAL[1]} content", top_metal > 0,
                 f"{top_metal} shapes on {TOP_METAL[0]}/*")
 
+    if known is not None:
+        report.item("known layers", not unnamed,
+                    f"{len(used)} layers in use, each named by the platform's layer maps" if not unnamed
+                    else "; ".join(f"{count} shapes on {key}, which the platform does not name"
+                                   for key, count in sorted(unnamed.items())))
+
 
 # ------------------------------------------------------------------------------
 # Main
@@ -109,11 +141,13 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("--top", default=TOP_CELL)
     parser.add_argument("--layer-map", default=str(root / "build" / "kit" / "asap7_m7.lyt"))
+    parser.add_argument("--known-layers", action="append", help="layer map naming every layer that may be used")
     arguments = parser.parse_args()
 
     report = Report()
     try:
-        check_layout(report, Path(arguments.gds), arguments.top)
+        known = read_known_layers([Path(path) for path in arguments.known_layers]) if arguments.known_layers else None
+        check_layout(report, Path(arguments.gds), arguments.top, known)
         check_layer_map(report, Path(arguments.layer_map))
     except Unreadable as reason:
         print(f"ERROR cannot check {arguments.gds}: {reason}")

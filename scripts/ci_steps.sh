@@ -13,28 +13,10 @@ CONFIG=signoff/bilby_hpart.toml
 PLACED=$BUILD/bilby_hpart/4_3_stitch.odb
 mkdir -p "$CI_DIR"
 
-passed=0
-failed=0
+source scripts/steps.sh "$CI_DIR"
 
-record() {
-  local name=$1
-  local status=$2
-  tail -n 8 "$CI_DIR/$name.log"
-  if [ "$status" -eq 0 ]; then
-    passed=$((passed + 1))
-    echo "PASS $name"
-  else
-    failed=$((failed + 1))
-    echo "FAIL $name, exit $status, log $CI_DIR/$name.log"
-  fi
-}
-
-step() {
-  local name=$1
-  shift
-  echo "== $name: $*"
-  "$@" > "$CI_DIR/$name.log" 2>&1
-  record "$name" $?
+excerpt() {
+  tail -n 8 "$1"
 }
 
 # Reference model and the four-state reset simulation

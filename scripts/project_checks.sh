@@ -16,24 +16,7 @@ PYTHON_EXE=${PYTHON_EXE:-python3}
 THREADS=${THREADS:-4}
 mkdir -p "$OUT"
 
-passed=0
-failed=0
-
-step() {
-  local name=$1
-  shift
-  echo "== $name: $*"
-  "$@" > "$OUT/$name.log" 2>&1
-  local status=$?
-  tail -n 4 "$OUT/$name.log"
-  if [ "$status" -eq 0 ]; then
-    passed=$((passed + 1))
-    echo "PASS $name"
-  else
-    failed=$((failed + 1))
-    echo "FAIL $name, exit $status, log $OUT/$name.log"
-  fi
-}
+source scripts/steps.sh "$OUT"
 
 # Netlist and RTL simulations
 step scan_shift python3 scripts/scan_shift.py --netlist "$RESULTS/7_final.v" \

@@ -19,66 +19,7 @@ OPENDB_PYTHON=(openroad -python -no_splash -exit -threads 4)
 OPENROAD=(openroad -no_splash -exit -threads 4)
 mkdir -p "$OUT"
 
-held=0
-missed=0
-
-verdict() {
-  local name=$1
-  local passed=$2
-  local detail=$3
-  if [ "$passed" -eq 1 ]; then
-    held=$((held + 1))
-    echo "PASS  $name: $detail"
-  else
-    missed=$((missed + 1))
-    echo "FAIL  $name: $detail"
-  fi
-}
-
-# run LOG COMMAND...: the command's exit status, with its output in LOG
-run() {
-  local log=$1
-  shift
-  "$@" > "$log" 2>&1
-}
-
-# bad NAME ITEM CLEAN_LOG COMMAND...: exit 1 with ITEM failing, where it passed on the clean input
-bad() {
-  local name=$1
-  local item=$2
-  local clean=$3
-  shift 3
-  local log=$OUT/$name.log
-  run "$log" "$@"
-  local status=$?
-  if ! grep -q "^PASS  $item" "$clean"; then
-    verdict "$name" 0 "the clean input does not pass '$item', so this case shows nothing"
-  elif [ "$status" -eq 1 ] && grep -q "^FAIL  $item" "$log"; then
-    verdict "$name" 1 "$(grep -m1 "^FAIL  $item" "$log" | sed 's/  */ /g')"
-  else
-    verdict "$name" 0 "exit $status, '$item' not failed, log $log"
-  fi
-}
-
-# unreadable NAME COMMAND...: exit 2
-unreadable() {
-  local name=$1
-  shift
-  local log=$OUT/$name.log
-  run "$log" "$@"
-  local status=$?
-  verdict "$name" $((status == 2)) "exit $status, $(grep -m1 '^ERROR' "$log" || echo "no ERROR line, log $log")"
-}
-
-# clean NAME COMMAND...: the run that the bad inputs are compared with. Its
-# verdict is only reported, since the design may still miss a target.
-clean() {
-  local name=$1
-  shift
-  local log=$OUT/$name.log
-  run "$log" "$@"
-  echo "NOTE  $name: exit $?, $(tail -n 1 "$log")"
-}
+source scripts/negative/cases.sh
 
 # ------------------------------------------------------------------------------
 # Floorplan, grid, Vt and scan

@@ -19,29 +19,7 @@ if [ -n "${ODB:-}" ]; then
   openroad -no_splash -exit -threads 4 "$OUT/write_netlist.tcl" > "$OUT/write_netlist.log" 2>&1 || rm -f "$NETLIST"
 fi
 
-passed=0
-failed=0
-
-# expect NAME STATUS LOG PATTERN...: STATUS is the exit status wanted, and
-# every PATTERN must appear in LOG.
-expect() {
-  local name=$1
-  local wanted=$2
-  local status=$3
-  local log=$4
-  shift 4
-  local missing=""
-  for pattern in "$@"; do
-    grep -qE -- "$pattern" "$log" || missing="$missing [$pattern]"
-  done
-  if [ "$status" -eq "$wanted" ] && [ -z "$missing" ]; then
-    passed=$((passed + 1))
-    echo "NEGATIVE PASS $name: exit $status as wanted"
-  else
-    failed=$((failed + 1))
-    echo "NEGATIVE FAIL $name: exit $status (wanted $wanted), missing:${missing:- none}, log $log"
-  fi
-}
+source scripts/negative/cases.sh
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -51,8 +29,7 @@ expect() {
 python3 scripts/negative/bad_netlist.py "$NETLIST" "$CHAINS" "$OUT/bad_chains.v" > "$OUT/bad_netlist.log" 2>&1
 status=$?
 if [ $status -ne 0 ]; then
-  failed=$((failed + 1))
-  echo "NEGATIVE FAIL scan_bad_chains: could not write the bad netlist, log $OUT/bad_netlist.log"
+  not_shown scan_bad_chains "could not write the bad netlist, log $OUT/bad_netlist.log"
 else
   python3 scripts/scan_shift.py --netlist "$OUT/bad_chains.v" --chains "$CHAINS" --out "$OUT/scan_bad_chains" \
     > "$OUT/scan_bad_chains.log" 2>&1
@@ -90,16 +67,4 @@ python3 scripts/four_state.py --out "$OUT/four_state_missing" --bench "$OUT/miss
   > "$OUT/four_state_missing.log" 2>&1
 expect four_state_missing 2 $? "$OUT/four_state_missing.log" '^FOUR STATE FAIL: cannot run'
 
-# ------------------------------------------------------------------------------
-# Verdict
-# ------------------------------------------------------------------------------
-
-{
-  echo "negative checks failed as wanted: $passed, not as wanted: $failed"
-} > "$OUT/negative.rpt"
-if [ $failed -eq 0 ]; then
-  echo "NEGATIVE PASS: $passed bad inputs, each failed as it must"
-  exit 0
-fi
-echo "NEGATIVE FAIL: $failed of $((passed + failed)) bad inputs were not failed as they must be"
-exit 1
+summary
