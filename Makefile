@@ -256,6 +256,7 @@ views-negatives: views
 # ------------------------------------------------------------------------------
 
 SIGNOFF_OUT      ?= $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_ARGS     ?=
 CHECKS_DIR       ?= $(BUILD)/project_checks
 PYTHON_EXE       ?= python3
 export PYTHON_EXE
@@ -267,7 +268,7 @@ export PYTHON_EXE
 # TEST_CONTROLS_FREE must not reach sign-off, whose constraints then hold
 # scan_en and test_mode at 0.
 signoff: final views
-	env -u TEST_CONTROLS_FREE signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT); \
+	env -u TEST_CONTROLS_FREE signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); \
 	    status=$$?; \
 	    BUILD=$(BUILD) CHECKS_DIR=$(CHECKS_DIR) THREADS=$(THREADS) bash scripts/project_checks.sh || status=1; \
 	    exit $$status
