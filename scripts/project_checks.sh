@@ -31,7 +31,7 @@ step layout_targets openroad -python -no_splash -exit -threads "$THREADS" \
 step clock_targets env CHECK_DB="$RESULTS/7_final.odb" CHECK_SPEF="$RESULTS/7_final_ss.spef" \
   openroad -no_splash -exit -threads "$THREADS" scripts/check_clocks.tcl
 
-step gds_layers "$PYTHON_EXE" scripts/check_gds.py "$RESULTS/7_final.gds"
+step gds_layers "$PYTHON_EXE" scripts/check_gds.py "$RESULTS/7_final.gds" --layer-map "$BUILD/kit/asap7_m7.lyt"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

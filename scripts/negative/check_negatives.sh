@@ -78,16 +78,16 @@ unreadable clocks_missing_spef env CHECK_DB="${CTS_DB}" CHECK_SPEF="$OUT/missing
 gds_dir=$OUT/gds
 if run "$OUT/gds.build.log" "$PYTHON_EXE" scripts/negative/check_break_gds.py "$gds_dir" \
      ${FINAL_GDS:+--from "$FINAL_GDS"}; then
-  clean gds_clean "$PYTHON_EXE" scripts/check_gds.py "$gds_dir/gds_good.gds"
+  clean gds_clean "$PYTHON_EXE" scripts/check_gds.py --layer-map "${BUILD:-build}/kit/asap7_m7.lyt" "$gds_dir/gds_good.gds"
   for entry in "m8:no M8" "m9:no M9" "v7:no V7" "v8:no V8" "top_name:top cell" "two_tops:top cell"; do
     bad "gds_${entry%%:*}" "${entry#*:}" "$OUT/gds_clean.log" \
-      "$PYTHON_EXE" scripts/check_gds.py "$gds_dir/gds_${entry%%:*}.gds"
+      "$PYTHON_EXE" scripts/check_gds.py --layer-map "${BUILD:-build}/kit/asap7_m7.lyt" "$gds_dir/gds_${entry%%:*}.gds"
   done
-  unreadable gds_truncated "$PYTHON_EXE" scripts/check_gds.py "$gds_dir/gds_truncated.gds"
-  unreadable gds_missing "$PYTHON_EXE" scripts/check_gds.py "$gds_dir/missing.gds"
+  unreadable gds_truncated "$PYTHON_EXE" scripts/check_gds.py --layer-map "${BUILD:-build}/kit/asap7_m7.lyt" "$gds_dir/gds_truncated.gds"
+  unreadable gds_missing "$PYTHON_EXE" scripts/check_gds.py --layer-map "${BUILD:-build}/kit/asap7_m7.lyt" "$gds_dir/missing.gds"
   if [ -n "$FINAL_GDS" ]; then
-    clean gds_final_clean "$PYTHON_EXE" scripts/check_gds.py "$FINAL_GDS"
-    bad gds_final_m8 "no M8" "$OUT/gds_final_clean.log" "$PYTHON_EXE" scripts/check_gds.py "$gds_dir/gds_final_m8.gds"
+    clean gds_final_clean "$PYTHON_EXE" scripts/check_gds.py --layer-map "${BUILD:-build}/kit/asap7_m7.lyt" "$FINAL_GDS"
+    bad gds_final_m8 "no M8" "$OUT/gds_final_clean.log" "$PYTHON_EXE" scripts/check_gds.py --layer-map "${BUILD:-build}/kit/asap7_m7.lyt" "$gds_dir/gds_final_m8.gds"
     rm -f "$gds_dir/gds_final_m8.gds"
   fi
 else
