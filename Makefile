@@ -190,12 +190,14 @@ $(RESULTS)/6_fill.odb: $(STAMPS)/fill
 
 eco: $(RESULTS)/6_eco.odb
 
-$(STAMPS)/eco: flow/eco.tcl $(LATE_COMMON) $(RESULTS)/6_fill.odb $(SDC_FUNC) FORCE
+$(STAMPS)/eco: flow/eco.tcl flow/eco_route.sh $(LATE_COMMON) $(RESULTS)/6_fill.odb $(SDC_FUNC) FORCE
 	$(call stamp)
 
 $(RESULTS)/6_eco.odb: $(STAMPS)/eco
+	rm -f $(RESULTS)/6_eco_patch.odb
 	$(call run,ECO_STEP=extract $(OPENROAD) flow/eco.tcl,6_eco_extract)
 	$(call run,ECO_STEP=repair $(OPENROAD) flow/eco.tcl,6_eco)
+	$(call run,bash flow/eco_route.sh,6_eco_route)
 
 CELL_LEFS        := $(foreach flavour,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
                     $(PLATFORM)/lef/fakeregfile_128x64.lef

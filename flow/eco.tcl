@@ -77,6 +77,11 @@ proc route_unwired {} {
         -congestion_report_file $reports_dir/6_eco_congestion.rpt
 }
 
+# Each attempt runs in a process of its own, started by flow/eco_route.sh,
+# and exits with status 3 when another attempt must follow. In R13 the four
+# attempts ran nested, each session waiting on the next, and the idle
+# sessions' 12.5 GB each ran the machine out of memory.
+#
 # On the routed database the router can find no access point for pins of
 # untouched nets (DRT-1231), even with no cell moved. Those nets lose their
 # wires too, and the step runs again in a new session.
@@ -109,9 +114,7 @@ if {$step eq "route"} {
         }
         close $report
         write_db $results_dir/6_eco_patch.odb
-        exec env ECO_ROUTE_ATTEMPT=[expr {$attempt + 1}] \
-            openroad -no_splash -exit -threads $::env(ROUTE_THREADS) [info script] >@ stdout 2>@ stderr
-        exit
+        exit 3
     }
     set route_minutes [expr {([clock seconds] - $::env(ECO_ROUTE_START)) / 60.0}]
     set violations [drc_count $reports_dir/6_eco_drc.rpt]
@@ -139,9 +142,7 @@ if {$step eq "route"} {
         puts $report [format "%-34s %9d" "markers of attempt $attempt" $violations]
         close $report
         write_db $results_dir/6_eco_patch.odb
-        exec env ECO_ROUTE_ATTEMPT=[expr {$attempt + 1}] \
-            openroad -no_splash -exit -threads $::env(ROUTE_THREADS) [info script] >@ stdout 2>@ stderr
-        exit
+        exit 3
     }
     puts [format "eco: %d detailed route violations after %.1f min in %d attempts" \
         $violations $route_minutes $attempt]
@@ -651,5 +652,3 @@ puts $report [format "%-34s %9.1f ps" "setup TNS at SS before the reroute" $setu
 puts $report [format "%-34s %9.1f ps" "hold WNS at FF before the reroute" $hold_slack]
 close $report
 
-exec env ECO_STEP=route ECO_ROUTE_ATTEMPT=1 ECO_ROUTE_START=[clock seconds] \
-    openroad -no_splash -exit -threads $::env(ROUTE_THREADS) [info script] >@ stdout 2>@ stderr
