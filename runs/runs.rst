@@ -146,3 +146,23 @@ from the frozen RTL.
      - 85,117 cells, 51.2%
      - r11_closure.rst, section 7
 
+   * - R13b
+     - fe0ca91, RTL 7255b01
+     - synthesis to the tree stage without repeater sizing, for comparison; stopped there
+     - -0.5 (tree stage)
+     - -0.5
+     - +2.9 (FF)
+     - -
+     - -
+     - 84,094 cells, 51.0%
+     - r13_closure.rst, section 1
+   * - R13
+     - 2c5c1a2 (to global route), 5f834e5 (ECO), ca7df50 (final, views), RTL 7255b01
+     - synthesis to sign-off from an empty build folder: repeaters sized at placement, stray sinks, early leaves delayed in the ECO
+     - +12.4 (sign-off)
+     - 0
+     - +3.9 (FF, sign-off)
+     - 0 (GRT)
+     - 0 (sign-off)
+     - 86,463 cells, 51.9%
+     - r13_closure.rst
