@@ -2,154 +2,624 @@
 Bilby-HPART integration notes
 =============================
 
-Bilby-HPART is a hard block of the data-exchange accelerator, one for each
-200G port. It is closed flat on ASAP7 with nothing above M7, contains 16
-register-file macros, and carries the bus of its west neighbour through to its
-east neighbour. Its function, outline and limits are given in the document
-Bilby-HPART specification, and its ports and registers in Bilby-HPART
-interface. These notes give what the chip must provide and what it receives.
+Bilby-HPART is a hard block of the data-exchange accelerator chip, which
+carries eight instances, one for each 200G port. It is closed flat on ASAP7
+with nothing above M7, contains 16 register-file macros, and carries the bus of
+its west neighbour through to its east neighbour. Its function, outline and
+limits are given in the document Bilby-HPART specification, and its ports and
+registers in Bilby-HPART interface. These notes give what the chip must provide
+and what it receives.
+
+The figures are those of R13, the run that passed sign-off. They are read from
+its sign-off report, its flow reports, its LEF abstract and Liberty views, and
+the project checks that ran after sign-off. The slot macro has only a typical
+Liberty view and an abstract. The power, the IR drop and the timing of the
+macro read and write paths rest on them and are estimates, marked as such where
+they are given.
 
 
-1. Clocks
+1. Outline, pins and blockage
+=============================
+
+The die of R13 is 159.84 um wide and 207.36 um tall, with the core 2.16 um
+inside each edge (155.52 um by 203.04 um). Positions below are measured from
+the lower left corner of the die, which is the origin of the LEF abstract.
+
+Signal pins are 0.024 um wide and reach 0.192 um into the block from its edge.
+They lie on M5 on the north and south edges and on M4 on the west and east
+edges. The following table gives the pins of each edge in the LEF abstract of
+R13, with the span of their centres along the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 20 54
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span
+     - Ports
+   * - North
+     - M5
+     - 291
+     - x 2.412 to 157.404 um
+     - Ingress stream ``s_axis_*``.
+   * - South
+     - M5
+     - 444
+     - x 2.316 to 157.500 um
+     - Egress stream ``m_axis_*``, registers ``s_axil_*``, ``clk_core``,
+       ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``, ``scan_en``, ``test_mode``,
+       ``scan_in[21:0]``, ``scan_out[21:0]``.
+   * - West
+     - M4
+     - 519
+     - y 36.972 to 170.412 um
+     - Pass-through input ``nb_in_*``, ``clk_nb``, ``rst_nb_n``,
+       ``scan_in[23:22]``, ``scan_out[23:22]``.
+   * - East
+     - M4
+     - 513
+     - y 36.972 to 170.412 um
+     - Pass-through output ``nb_out_*``.
+
+The clock, reset and test control pins are given in the following table.
+Those of clk_core and clk_cfg lie together near the middle of the south edge,
+and those of clk_nb next to the valid pin of the pass-through on the west
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - Pin
+     - Edge, layer
+     - Centre
+   * - ``clk_cfg``
+     - South, M5
+     - x 61.164 um
+   * - ``clk_core``
+     - South, M5
+     - x 61.500 um
+   * - ``rst_cfg_n``
+     - South, M5
+     - x 61.884 um
+   * - ``rst_core_n``
+     - South, M5
+     - x 62.940 um
+   * - ``scan_en``
+     - South, M5
+     - x 63.276 um
+   * - ``test_mode``
+     - South, M5
+     - x 63.612 um
+   * - ``clk_nb``
+     - West, M4
+     - y 103.452 um
+   * - ``rst_nb_n``
+     - West, M4
+     - y 103.932 um
+
+The LEF abstract obstructs the whole outline on all layers from M1 to M7, so
+the chip cannot route over the block. The stack has nothing above M7, and the
+only signals that cross the block are those of the pass-through (section 4).
+The project's GDS check of R13 found no shape on M8, M9, V7, V8 or V9.
+
+
+2. Clocks
 =========
 
 The block takes three clocks. clk_core runs the streams. clk_cfg runs the
 registers and must be clk_core divided by two, made outside the block, with its
 rising edges aligned to those of clk_core at the pins. The paths between the
 two domains are timed inside the block as synchronous paths, with no
-synchronizer. The clk_cfg edge may arrive at most 20 ps before or after the
-clk_core edge at the pins. The block's constraints add those 20 ps to the setup
-and hold uncertainty of every path between the two clocks, in both directions,
-so the block closes with that skew present. Chip sign-off must hold the skew
-between the two pins to 20 ps at every corner, since the Liberty model does not
-show these paths. clk_nb belongs to
-the pass-through and is asynchronous to the other two, and no signal crosses
-between it and them.
+synchronizer. clk_nb belongs to the pass-through and is asynchronous to the
+other two, and no signal crosses between it and them.
 
-The resets act at clock edges, so each clock must run while its reset is
-asserted. In the ``shift`` mode all three clocks run at 100 MHz.
+The clk_cfg edge may arrive at most 20 ps before or after the clk_core edge at
+the pins. The block's constraints add those 20 ps to the setup and hold
+uncertainty of every path between the two clocks, in both directions (48 ps and
+28 ps instead of 28 ps and 8 ps), and R13 is signed off with that skew present.
+A larger skew has not been timed. Chip sign-off must hold the skew between the
+two pins to 20 ps at every corner, since the Liberty model does not show these
+paths.
+
+The port budgets of Bilby-HPART interface are counted from the mean clock
+arrival at the port registers. The chip therefore times each interface against
+the insertion delays in the following table. The arrivals and the port register
+skew are from the clocks check of R13's sign-off, and the pin capacitances from
+R13's Liberty views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 24 18 22
+
+   * - Clock
+     - Period
+     - Port registers
+     - Mean arrival at SS / TT / FF
+     - Port register skew at SS (limit)
+     - Pin capacitance at SS / TT / FF
+   * - clk_core
+     - 943 ps
+     - 611
+     - 372.1 / 278.1 / 224.2 ps
+     - 29.1 ps (47.2 ps)
+     - 4.42 / 4.51 / 4.65 fF
+   * - clk_cfg
+     - 1,886 ps
+     - 152
+     - 380.2 / 281.3 / 223.6 ps
+     - 20.9 ps (94.3 ps)
+     - 0.76 / 0.79 / 0.84 fF
+   * - clk_nb
+     - 1,000 ps
+     - 1,027
+     - 230.8 / 170.5 / 136.2 ps
+     - 20.4 ps (50.0 ps)
+     - 10.89 / 11.07 / 11.35 fF
+
+In the ``shift`` mode all three clocks run at 100 MHz with their rising edges
+aligned at the pins. The resets act at clock edges, so each clock must run
+while its reset is asserted.
 
 
-2. Resets
-=========
+3. Resets and mode controls
+===========================
 
 ``rst_core_n``, ``rst_cfg_n`` and ``rst_nb_n`` are active low and asynchronous
-at the pins, and each is synchronized inside the block in its own domain. Each
+at the pins. The following table gives the synchronizer that each one enters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 18 50
+
+   * - Reset
+     - Clock
+     - Pin
+     - Synchronizer
+   * - ``rst_core_n``
+     - clk_core
+     - South, M5
+     - ``u_core_reset_sync``, two flops on clk_core
+   * - ``rst_cfg_n``
+     - clk_cfg
+     - South, M5
+     - ``u_cfg_reset_sync``, two flops on clk_cfg
+   * - ``rst_nb_n``
+     - clk_nb
+     - West, M4
+     - ``u_nb_reset_sync``, two flops on clk_nb
+
+Each synchronizer gives a synchronous, active-high reset to its domain, because
+the ASAP7 scan flops have no asynchronous clear. The chip needs no further
+synchronizer. In ``func`` the path from each pin to the first synchronizer flop
+is bounded by one period of its clock and has no hold check. Each reset
 needs the minimum pulse given in the specification, section 9.2, with its clock
-running. They can be applied and released in any order. A reset of one domain
-leaves the others working, with the effects given in the specification, section
-9.2.
+running. The resets can be applied and released in any order, and a reset of
+one domain leaves the others working, with the effects given in the same
+section.
 
 Two effects reach the neighbours. A core reset drops ``m_axis_tvalid`` even in
 the middle of a burst, without a transfer, and loses the rows in the block, so
 the receiver must be reset with the core domain or discard its open burst, and
 the sender must resend what it needs. A clk_cfg reset abandons an AXI4-Lite
-transfer in progress, so the register master must be reset with it. In
-``test_mode`` the resets are taken straight from the pins.
+transfer in progress, so the register master must be reset with it.
 
-
-3. Pins and routing
-===================
-
-Pins are on M5 on the north and south edges and on M4 on the west and east
-edges, as the following table shows. The LEF abstract gives their positions.
-The outline of the trial build is derived in the specification, section 13.1.
-It is fixed at RTL freeze, and until then the outline and the pin positions can
-change.
+The mode is set by ``scan_en`` and ``test_mode``, as the following table
+shows. In ``test_mode`` each synchronizer is bypassed and the pin drives its
+domain reset directly.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 78
+   :widths: 12 10 12 22 22 22
 
-   * - Edge
-     - Layer
-     - Ports
-   * - North
-     - M5
-     - Ingress stream ``s_axis_*``.
-   * - South
-     - M5
-     - Egress stream ``m_axis_*``, registers ``s_axil_*``, ``clk_core``,
-       ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``, ``scan_en``, ``test_mode``,
-       ``scan_in[21:0]``, ``scan_out[21:0]``.
-   * - West
-     - M4
-     - Pass-through input ``nb_in_*``, ``clk_nb``, ``rst_nb_n``,
-       ``scan_in[23:22]``, ``scan_out[23:22]``.
-   * - East
-     - M4
-     - Pass-through output ``nb_out_*``.
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+     - Resets
+     - Sign-off
+   * - ``func``
+     - 0
+     - 0
+     - 943, 1,886 and 1,000 ps
+     - Asynchronous, synchronized in the block
+     - Signed off in R13
+   * - ``shift``
+     - 1
+     - 1
+     - 100 MHz, edges aligned
+     - Held deasserted (high)
+     - Signed off in R13
+   * - ``capture``
+     - 0
+     - 1
+     - 100 MHz, edges aligned
+     - Driven by the tester
+     - Not signed off
 
-The block uses M1 to M7 for its own signals and grid and offers no routing
-across it, apart from the pass-through. Nothing of the block lies above M7.
+Both controls are static within a mode. Sign-off times them as constants, so
+the chip must change them only between modes. The flow bounds their paths to
+two clk_core periods (1,886 ps) during placement and repair, and sign-off does
+not time them. The chip must allow at least that time after a change before
+the new mode is used. The ``capture`` mode has constraints and a
+flow-STA check, which has run only on R13's placement database with ideal
+clocks.
+
+
+4. Pass-through
+===============
 
 The neighbour's 512-bit bus and its valid bit enter on the west edge and leave
-on the east edge two clk_nb cycles later, through a register stage at each
-edge. The input and output budgets of the interface cover the chip's wiring
-from the west neighbour to the west pins and from the east pins to the east
-neighbour.
+on the east edge exactly two clk_nb cycles later, through a register stage at
+each edge (specification, section 10). There is no handshake. The input and
+output budgets of 500 ps (Bilby-HPART interface, section 1) cover the chip's
+wiring from the west neighbour to the west pins and from the east pins to the
+east neighbour.
+
+Each ``nb_out_data[i]`` pin lies at the same height as ``nb_in_data[i]``, from
+36.972 um for bit 0 to 170.412 um for bit 511 in rising order, and both valid
+pins lie at 103.692 um. Inside the block the specification plans the bus as a
+band on M6 of at least 44 um across the logic band, with part of it on M4
+where M6 is short (section 13.3). The width and the layers of the routed band
+are not in any report of R13 and are not available here.
+
+The following table gives the pass-through figures of R13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Figure
+     - Value
+     - Source
+   * - Worst clk_nb setup slack at SS
+     - +144.2 ps
+     - Final stage
+   * - Worst clk_nb hold slack at FF
+     - +14.0 ps
+     - Final stage
+   * - Worst output hold slack at FF, ``nb_out_data[337]``
+     - +38.4 ps
+     - Sign-off
+   * - clk_nb register spread at SS
+     - 33.9 ps over 1,028 registers
+     - Final stage
 
 
-4. Power
-========
+5. Power feed points
+====================
 
-The block's grid runs on M1 to M7 and is fed from the chip's M7 straps at the
-block boundary. Feed points lie at both ends of every M7 strap of the block,
-where it reaches the north or south edge of the block, and the LEF abstract
-shows them as supply pins on M7. The chip's M7 straps must meet them there. The
-track shares of the block's grid on M6 and M7 are given in the specification,
-section 14.1. The grid is being reworked (specification, section 14.2), so the
-strap positions are not final.
+The block's grid runs on M1 to M7 and is fed only from the chip's M7 straps at
+the north and south edges. Its vertical M7 straps, 0.544 um wide, run the full
+height of the die. Each strap ends in a feed point at both edges, which the
+LEF abstract shows as a supply pin of 0.544 um by 1 um on M7. The following
+table gives the feed points of R13 (``3_pdn_feeds.txt`` and the LEF abstract).
 
-The block's static drop is held to 3% of the 0.70 V supply (21 mV) per rail,
-from its M7 feed points down to the cell rails, at the full-load power estimated
-in the specification, section 12.2. The chip's drop up to the feed points adds
-to the block's, so the chip's own grid must stay within the chip's total less
-the block's 21 mV.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 22 22 22
+
+   * - Net
+     - Straps
+     - Feed points
+     - Strap centres
+     - Pitch
+     - Edges
+   * - VSS
+     - 48
+     - 96
+     - x 2.872 to 156.280 um
+     - 3.264 um
+     - y 0 and 207.36 um
+   * - VDD
+     - 48
+     - 96
+     - x 3.488 to 156.896 um
+     - 3.264 um
+     - y 0 and 207.36 um
+
+The chip's M7 straps must cover each feed point. They are therefore vertical
+and 0.544 um wide, centred at x = 2.872 + 3.264k um for VSS and
+x = 3.488 + 3.264k um for VDD from the block origin, with k from 0 to 47. Each
+VSS and VDD pair is 0.616 um from centre to centre, with a gap of 0.072 um,
+and the pitch of each net is 3.264 um (51 M7 tracks of 64 nm). The block is
+159.84 um wide (48.97 pitches). Instances placed side by side at the block
+width therefore move off a uniform chip grid by 0.096 um per instance. The
+chip's straps must then follow the origin of each instance, or the instances
+must be placed at x steps that are multiples of 3.264 um.
+
+The grid's track shares in R13 are given in the following table
+(``3_pdn_tracks.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 18 18 20
+
+   * - Layer
+     - Tracks taken
+     - Share
+     - Limit
+     - Metal per net
+   * - M7
+     - 960 of 2,430
+     - 39.5%
+     - 40%
+     - 16.8%
+   * - M6
+     - 675 of 3,173
+     - 21.3%
+     - 25%
+     - 4.7%
 
 
-5. Test
+6. Power and IR drop
+====================
+
+The power of one instance was computed by R13's sign-off at TT (0.70 V, 25 C)
+in the ``func`` mode, on the activity of the bench run ``+test=workload`` over
+5,134 ns (549.6 nJ). The following table gives it by group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Group
+     - Power
+   * - Slot macros (estimate)
+     - 63.2 mW
+   * - Sequential cells
+     - 18.8 mW
+   * - Clock tree
+     - 13.2 mW
+   * - Combinational cells
+     - 11.9 mW
+   * - Total for one instance (estimate)
+     - 107.0 mW
+   * - Leakage, included above
+     - 2.2 mW
+
+Each of the 16 slot macros is counted at 2.5 mW, the figure of the
+specification, section 12.2, which the sign-off limits carry, on top of the
+1.44 to 1.46 mW that its typical Liberty gives on the workload (0.13 mW of it
+leakage). Each macro therefore draws 3.94 to 3.96 mW in the IR analysis, about
+5.6 mA at 0.70 V, and the 16 draw 63.2 mW. No characterised power figure of
+the macro is available. The activity comes from a simulation without cell
+delays, so glitch power is left out.
+
+The IR analysis of R13's sign-off is static, on the power above, with all feed
+points of both edges held at an ideal supply. The following table gives the
+drop of each rail against the limit of 3% of 0.70 V (21.0 mV). Both drops are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 14 14 14 30
+
+   * - Rail
+     - Worst drop
+     - Margin
+     - Average drop
+     - Current
+     - Worst place
+   * - VDD
+     - 20.7 mV (2.96%)
+     - 0.3 mV
+     - 12.7 mV
+     - 152.9 mA
+     - ``clk_core_gate_buffer_15``, (74.169, 75.870) um
+   * - VSS
+     - 20.2 mV (2.88%)
+     - 0.8 mV
+     - 12.8 mV
+     - 152.9 mA
+     - ``clk_core_gate_buffer_15``, (74.169, 75.600) um
+
+The chip's drop up to the feed points adds to the block's. The block takes the
+whole 3% itself, and the chip's grid must hold its drop to the feed points
+within the chip's total less 21 mV per rail. The chip's total is not given in
+any document of this project. A feed point left unconnected has not been
+analysed.
+
+The current of each feed point was summed from the currents of the M7
+segments next to it in the sign-off IR analysis. The following table gives the
+result, which is an estimate like the drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Net
+     - North edge
+     - South edge
+     - Largest feed point
+     - Smallest feed point
+   * - VDD
+     - 79.3 mA
+     - 73.6 mA
+     - 3.95 mA
+     - 0.48 mA
+   * - VSS
+     - 78.7 mA
+     - 74.2 mA
+     - 3.66 mA
+     - 0.41 mA
+
+
+7. Eight instances on one chip
+==============================
+
+The following table gives the totals for the chip's eight instances, each
+eight times the figure of one instance in R13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - One instance
+     - Eight instances
+   * - Power at TT on the workload (estimate)
+     - 107.0 mW
+     - 856.3 mW
+   * - Current per rail at 0.70 V (estimate)
+     - 152.9 mA
+     - 1.22 A
+   * - Slot macro power (estimate)
+     - 63.2 mW
+     - 505.6 mW
+   * - Clock tree power
+     - 13.2 mW
+     - 105.5 mW
+   * - Feed points on M7
+     - 192
+     - 1,536
+   * - Clock pins
+     - 3
+     - 24
+   * - Clock pin load at TT, clk_core / clk_cfg / clk_nb
+     - 4.51 / 0.79 / 11.07 fF
+     - 36.1 / 6.3 / 88.5 fF
+
+Each instance needs its clk_cfg within 20 ps of its clk_core at its pins, at
+every corner. The block sets no limit on the skew between instances.
+The port budgets of an instance are counted from its clock arrivals, and the
+chip times the interfaces of each instance against that instance's insertion
+delays (section 2).
+
+Where the east pins of one instance feed the west pins of the next directly,
+the output budget of the first and the input budget of the second (500 ps
+each) together make up the whole clk_nb period. The wire between them and the
+clk_nb skew between the two instances then come out of the blocks' slack
+rather than out of a budget. The connection must therefore be timed at the
+chip level, where the hold read from the Liberty views is optimistic
+(section 9). A bus that crosses n instances arrives 2n clk_nb cycles after it
+enters.
+
+The IR drop of section 6 holds for one instance with its feed points at an
+ideal supply. The chip's grid, which also ends at M7, must bring the current of
+all eight instances to their feed points within the chip's share of the drop.
+
+
+8. Test
 =======
 
-The block has full scan in 24 chains, by clock domain, as the specification
-gives in section 11. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, with
-``scan_en`` and ``test_mode`` held at 1 in ``shift`` and at 0 in ``func``. The
-three resets must be held deasserted (high) through shift, since a reset pulse
-clears the chains, and the ``shift`` constraints hold them so. Only shift is
-timed, so capture cycles, and a reset driven by the tester in test mode, are
-not signed off.
-The macros are not in the chains, and their contents are lost in shift, because
+The block has full scan in 24 chains, one clock domain to each chain. Chain i
+runs from ``scan_in[i]`` to ``scan_out[i]``. The following table gives the
+chains of R13's final netlist (``5_1_scan_chains.txt`` and the scan shift
+simulation). Each chain of 549 flops inverts the data between its ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 22 32
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Ports
+     - Data at ``scan_out``
+   * - 0 to 11
+     - clk_core
+     - 550
+     - South, M5
+     - As shifted in
+   * - 12 to 20
+     - clk_core
+     - 549
+     - South, M5
+     - Inverted
+   * - 21
+     - clk_cfg
+     - 152
+     - South, M5
+     - As shifted in
+   * - 22, 23
+     - clk_nb
+     - 514
+     - West, M4
+     - As shifted in
+
+The chains hold 12,721 flops. The longest has 550, and a pattern is therefore
+loaded in 550 shift cycles while the previous response is unloaded, 5.5 us at
+100 MHz, before its capture cycles. No ATPG has been run, and the pattern count
+and the test time are not available. The project's scan shift simulation on
+R13's final netlist passed on all chains. It ran 678 cycles (the longest chain
+plus 128 pattern bits) and compared between 128 and 526 bits at each
+``scan_out``.
+
+In ``shift`` the three resets must be held deasserted (high), since a reset
+pulse clears the chains, and the ``shift`` constraints hold them so. The tester
+budget is 2.5 ns in and out on all ports, a quarter of the shift period. The
+macros are not in the chains, and their contents are lost in shift, because
 their gated clocks run while ``scan_en`` is high.
 
 
-6. Hand-off views
+9. Hand-off views
 =================
 
-The Makefile builds the following views from a clean checkout and the installed
-tools.
+``make views`` writes the following views from the final database into
+``build/bilby_hpart/views/``. R13's views were written from its final database
+into ``build/r13/bilby_hpart/views/``. The LEF, Liberty, netlist and SDC
+views each open with a line that names the command that generated them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 14 32 54
 
    * - View
+     - File
      - Content
    * - GDS
-     - Routed layout, ``build/bilby_hpart/7_final.gds``, with no geometry above
-       M7.
+     - ``bilby_hpart.gds``
+     - Routed layout with no geometry above M7. It has no layout for the slot
+       macros, which sign-off's DRC and LVS took as their LEF pins.
    * - LEF abstract
-     - Outline, signal pins on M4 and M5, supply pins on M7, obstructions.
+     - ``bilby_hpart.lef``
+     - Outline, signal pins on M4 and M5, supply pins on M7, obstructions on
+       M1 to M7.
    * - Liberty
-     - Timing model of the block at the SS, TT and FF corners.
+     - ``bilby_hpart_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing model of the block at SS, TT and FF, from the ``func``
+       constraints.
    * - Netlist
+     - ``bilby_hpart.v``
      - Final netlist with the scan chains stitched.
    * - SPEF
-     - Parasitics extracted from the routed layout.
+     - ``bilby_hpart_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - Parasitics of the routed layout. One set of RC rules serves all
+       three corners.
    * - SDC
-     - Constraints of the ``func`` and ``shift`` modes,
-       ``constraints/func.sdc`` and ``constraints/shift.sdc``.
+     - ``bilby_hpart_func.sdc``, ``bilby_hpart_shift.sdc``
+     - Constraints of the ``func`` and ``shift`` modes, written by the tool.
+       The ``capture`` mode has no view.
+
+The read-back of the views (``make views-check``) has not been run on R13's
+views. OpenROAD's timing model gives each output one clock-to-output delay,
+the longest, so hold read from the Liberty views at the chip level is
+optimistic.
+
+The macros have only a typical timing view, which the block's timing uses at
+SS and FF with a 10% derate. The slack of the macro paths in R13's sign-off,
+given in the following table, is therefore an estimate. The hold of the read
+data is not reported apart from the other paths into the capture registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Macro path (estimate)
+     - Setup at SS
+     - Hold at FF
+   * - Write address, data and enable into the macro
+     - +444.2 ps
+     - +12.6 ps
+   * - Read address and enable into the macro
+     - +598.1 ps
+     - +13.6 ps
+   * - Read data into the capture register
+     - +533.3 ps
+     - Not available
 
 The kit derivation script, ``flow/kit/derive_kit.py``, is handed over with the
-views. It builds the kit cut at M7 from the installed ASAP7. The macros have
-only a typical timing view, which the block's timing uses at SS and FF with a
-10% derate, so the timing figures near the macros are estimates.
+views. It builds the kit cut at M7 from the installed ASAP7.

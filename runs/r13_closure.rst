@@ -259,7 +259,7 @@ SIGNOFF_ARGS=--record``, commit 821956d, folder
    SIGNOFF PASS bilby_hpart: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The project's checks after it passed 5 of 5: scan shift (24 chains, 12,721
-flops, longest 550, 678 shift cycles), four-state reset, layout targets,
+flops, longest 550, 550 shift cycles a pattern and 678 simulated), four-state reset, layout targets,
 clock targets and GDS layers. The following table gives its figures against
 R11's sign-off run.
 
@@ -331,9 +331,22 @@ are estimates.
   and extraction.
 * The worst setup class, ``m_axis_tready`` through its fan-out to the egress
   data registers, has 12.4 ps at SS.
-* The views of R13 were written by ``make views`` (commit ca7df50), but the
-  read-back (``make views-check``) has not been run on them.
-* No run checked the capture mode of stuck-at test, which has constraints
-  and a flow-STA check but no sign-off mode yet.
+* The views of R13 were written by ``make views`` (commit ca7df50). Their
+  read-back (``scripts/views/check_views.sh``, run directly on
+  ``build/r13/bilby_hpart/views``, since ``make views-check`` would now run
+  the ECO again) passed 4 of 7 steps: pins, GDS layers, the func and shift
+  SDC, and the port budgets at every corner pass, and the outputs' shortest
+  clock-to-output fails at SS, TT and FF (the model gives each output its
+  longest clock-to-output only; up to 194.4 ps at ``s_axil_rvalid`` at SS).
+* Capture mode. With the mode added in a scratch copy of the sign-off
+  configuration, ``signoff run --only slack,sdc,constrained,exceptions,
+  crossings,electrical`` on R13 passed every check but slack, which missed
+  hold at SS, TT and FF on 3 of 26,768 endpoints, worst -55.0 ps at SS from
+  ``rst_cfg_n`` to ``u_cfg_reset_sync.sync_stage_1_n_reg/D``. That flop's
+  clock pin sees 425.1 ps at SS, 45 ps after the clk_cfg mean from which the
+  input's minimum delay of 0 counts, and the flow repairs no hold on the
+  reset inputs, which the func constraints time by set_max_delay alone.
+* A scratch reroute of 28 unrouted nets through ``flow/eco_route.sh``
+  (commit dcc541d) was started after sign-off; it had not finished when this record was written.
 
 

@@ -55,9 +55,9 @@ commit 821956d, with `SIGNOFF_ARGS=--record` (folder `build/r13/signoff/bilby_hp
 | SLVT share | at most 32% of cells | 0.5% (466 cells) | R13 |
 | Die area | at most 33,145 um2 | 159.84 x 207.36 um = 33,144 um2 | R13 |
 | Utilization, aspect | 48% start, 1.3 | 51.9% of the core, 1.306 | R13 |
-| Grid track share | M7 at most 40%, M6 at most 25% | M7 39.5%, M6 21.3% | R10, `check_floorplan.py` |
-| Pins | M4 and M5 | M5 north and south, M4 west and east | R10 |
-| Scan chains | at most 600 flops | 24 chains, longest 550 (678 shift cycles, scan shift simulation passes), ordered by leaf net after the tree | R13 |
+| Grid track share | M7 at most 40%, M6 at most 25% | M7 39.5%, M6 21.3% | R13, `check_floorplan.py` |
+| Pins | M4 and M5 | M5 north and south, M4 west and east | R13, `check_floorplan.py` |
+| Scan chains | at most 600 flops | 24 chains, longest 550 (550 shift cycles a pattern; the scan shift simulation of 678 cycles passes), ordered by leaf net after the tree | R13 |
 | Derived kit, GDS | no M8, M9, V7, V8 | removed by `flow/kit/derive_kit.py`; none in the GDS (`check_gds.py`) | R13 |
 
 ## Status
@@ -75,10 +75,13 @@ and sign-off of R13.
 Open: the hand-off of release 1.0. `make views` writes the GDS, the abstract
 LEF, Liberty at SS, TT and FF (one session each), the netlist, SPEF per
 corner and the tool-written SDC of each mode, and `make views-check` reads
-each back. The read-back was run only on scratch views from R13's placement
-and tree databases, not on R13's final views, and it fails on the outputs'
-shortest clock-to-output (see below). The capture mode is not yet a sign-off
-mode. The integration notes do not yet carry R13's figures.
+each back. On R13's views (scripts/views/check_views.sh run directly, since
+`make views-check` would now rebuild the ECO) the pins, GDS layers, both
+SDC and the port budgets pass at every corner, and the outputs' shortest
+clock-to-output fails at SS, TT and FF (see below): 4 of 7 steps pass. The
+capture mode is not yet a sign-off mode: a trial of it in a scratch copy of
+the sign-off configuration on R13 missed hold on the three reset inputs
+(below). doc/integration.rst carries R13's figures.
 
 Known weaknesses, found by reasoning or by probes and not yet resolved:
 
@@ -90,6 +93,10 @@ Known weaknesses, found by reasoning or by probes and not yet resolved:
   after the fourth attempt had written it, before the final stage ran under
   `make`. The ECO now runs each attempt as a process of its own
   (`flow/eco_route.sh`), which no flow has run yet.
+- Every stage after the ECO depends on `flow/eco.tcl`, which changed after
+  R13 (commit dcc541d), so any `make` target in `build/r13` beyond the ECO
+  (views, views-check, signoff) now runs the ECO again. R13's results stand
+  as run; its views were read back by calling the check script directly.
 - The first reroute session of R13's ECO stalled at 100 markers after eight
   passes, and a twelfth pass grew past 44 GB at 12 threads. Each session now
   stops after 10 passes.
@@ -117,7 +124,12 @@ Known weaknesses, found by reasoning or by probes and not yet resolved:
   constraints (`constraints/capture.sdc`) and a flow-STA check
   (`scripts/capture_sta.tcl`), but no sign-off mode yet. In capture the
   reset inputs reach the first synchronizer stage with hold repaired in no
-  mode (+1.6 and +2.6 ps at FF on R13's placement database with ideal clocks).
+  mode. A `signoff run --only` trial with the mode added, in a scratch copy
+  of the configuration on R13's final database, missed hold on 3 endpoints,
+  worst -55.0 ps at SS from rst_cfg_n to
+  `u_cfg_reset_sync.sync_stage_1_n_reg/D`: that flop's clock pin sees
+  425.1 ps at SS, 45 ps after the clk_cfg mean from which the input's
+  minimum delay of 0 counts.
 - The scan chains are about 45% longer (29.3 mm in R11) since they follow
   the leaf nets.
 - The Murphi models were written beside the RTL, not before it, and they clear
