@@ -33,7 +33,8 @@ foreach {launch capture} {clk_core clk_cfg clk_cfg clk_core} {
 # Placement and repair run with TEST_CONTROLS_FREE=1, which leaves scan_en
 # and test_mode free so that the shift paths get hold repair. They are then
 # bounded like static inputs.
-if {[info exists ::env(TEST_CONTROLS_FREE)] && $::env(TEST_CONTROLS_FREE)} {
+set test_controls_free [expr {[info exists ::env(TEST_CONTROLS_FREE)] && $::env(TEST_CONTROLS_FREE)}]
+if {$test_controls_free} {
     # Static in functional use and switched well ahead of a shift, so two core periods are enough
     set_max_delay -ignore_clock_latency 1886 -from [get_ports {scan_en test_mode}]
     # No hold requirement on a static control
@@ -140,14 +141,35 @@ set_output_delay {*}$neighbor -min 0   [get_ports {scan_out[22] scan_out[23]}]
 # Resets
 # ------------------------------------------------------------------------------
 
-# The pin is asynchronous and feeds only the clk_core synchronizer, so it is bounded by one period and has no hold check
+# The pin is asynchronous and feeds only the clk_core synchronizer, so it is bounded by one period
 set_max_delay -ignore_clock_latency 943 -from [get_ports rst_core_n]
-set_false_path -hold -from [get_ports rst_core_n]
+if {$test_controls_free} {
+    # The flow repairs hold from the pin, as the capture mode times it from
+    # the mean arrival through the synchronizer bypass
+    set_input_delay {*}$core -min 0 [get_ports rst_core_n]
+} else {
+    # No hold check on the asynchronous pin in functional use
+    set_false_path -hold -from [get_ports rst_core_n]
+}
 
-# The pin is asynchronous and feeds only the clk_cfg synchronizer, so it is bounded by one period and has no hold check
+# The pin is asynchronous and feeds only the clk_cfg synchronizer, so it is bounded by one period
 set_max_delay -ignore_clock_latency 1886 -from [get_ports rst_cfg_n]
-set_false_path -hold -from [get_ports rst_cfg_n]
+if {$test_controls_free} {
+    # The flow repairs hold from the pin, as the capture mode times it from
+    # the mean arrival through the synchronizer bypass
+    set_input_delay {*}$cfg -min 0 [get_ports rst_cfg_n]
+} else {
+    # No hold check on the asynchronous pin in functional use
+    set_false_path -hold -from [get_ports rst_cfg_n]
+}
 
-# The pin is asynchronous and feeds only the clk_nb synchronizer, so it is bounded by one period and has no hold check
+# The pin is asynchronous and feeds only the clk_nb synchronizer, so it is bounded by one period
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_nb_n]
-set_false_path -hold -from [get_ports rst_nb_n]
+if {$test_controls_free} {
+    # The flow repairs hold from the pin, as the capture mode times it from
+    # the mean arrival through the synchronizer bypass
+    set_input_delay {*}$neighbor -min 0 [get_ports rst_nb_n]
+} else {
+    # No hold check on the asynchronous pin in functional use
+    set_false_path -hold -from [get_ports rst_nb_n]
+}
