@@ -92,7 +92,9 @@ Known weaknesses, found by reasoning or by probes and not yet resolved:
   ECO database of the failed recipe, and it was restored from a copy taken
   after the fourth attempt had written it, before the final stage ran under
   `make`. The ECO now runs each attempt as a process of its own
-  (`flow/eco_route.sh`), which no flow has run yet.
+  (`flow/eco_route.sh`), which no flow has run yet. On a scratch copy of
+  R13's ECO database with 28 nets unrouted, it ended in one attempt with 0
+  markers in 14.6 minutes.
 - Every stage after the ECO depends on `flow/eco.tcl`, which changed after
   R13 (commit dcc541d), so any `make` target in `build/r13` beyond the ECO
   (views, views-check, signoff) now runs the ECO again. R13's results stand
@@ -129,7 +131,13 @@ Known weaknesses, found by reasoning or by probes and not yet resolved:
   worst -55.0 ps at SS from rst_cfg_n to
   `u_cfg_reset_sync.sync_stage_1_n_reg/D`: that flop's clock pin sees
   425.1 ps at SS, 45 ps after the clk_cfg mean from which the input's
-  minimum delay of 0 counts.
+  minimum delay of 0 counts. The flow's constraints now give the reset pins
+  that hold check when the test controls are free (commit 056ea12), so
+  that the flow repairs it. Read on R13's final database with the flow's
+  STA, the three synchronizers' first stages miss by 35.3, 44.0 and 17.4 ps
+  at FF; no flow has run with it. Sign-off's reading of the func constraints
+  is unchanged by it: sdc, exceptions, constrained and slack passed on R13
+  with the changed file, in a scratch copy of the project.
 - The scan chains are about 45% longer (29.3 mm in R11) since they follow
   the leaf nets.
 - The Murphi models were written beside the RTL, not before it, and they clear
