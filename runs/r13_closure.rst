@@ -346,7 +346,10 @@ are estimates.
   clock pin sees 425.1 ps at SS, 45 ps after the clk_cfg mean from which the
   input's minimum delay of 0 counts, and the flow repairs no hold on the
   reset inputs, which the func constraints time by set_max_delay alone.
-* A scratch reroute of 28 unrouted nets through ``flow/eco_route.sh``
-  (commit dcc541d) was started after sign-off; it had not finished when this record was written.
+* ``flow/eco_route.sh`` (commit dcc541d) ran only in scratch, on a copy of
+  R13's ECO database with 28 nets unrouted: in one attempt to 0 markers
+  (50, 2, 0; 14.6 minutes), and, with the passes cut to 1 in a scratch copy
+  of the flow, in four attempts one after another (2, 2, 1 and 1 markers,
+  27.8 minutes, status 0), each in a process of its own.
 
 

@@ -17,11 +17,11 @@ placement, stray clock sinks on leaf buffers of their own, and an ECO that
 delays early clock leaves after extraction and repairs hold to 14 ps. Its
 ECO reroute needed manual help when the machine ran out of memory (see the
 first weakness below and runs/r13_closure.rst, section 5). A local `.ci/run`
-with an empty HOME passed 6 of 6 steps on a clean clone of 821956d with
-the ECO's reroute change of commit dcc541d applied. That change runs each
-reroute attempt as a process of its own, and no flow has run it, so R13's
-ECO came from commit 5f834e5 and a rebuild from a clean checkout has not
-been made.
+with an empty HOME passed 6 of 6 steps on a clean clone of 0ced68a. Two
+later flow changes have not run in a flow: the ECO's reroute attempts as
+processes of their own (commit dcc541d) and the reset pins' hold check in
+the flow's constraints (commit 056ea12). R13's ECO came from commit 5f834e5,
+and a rebuild from a clean checkout has not been made.
 
 ## Targets and results
 
@@ -94,7 +94,10 @@ Known weaknesses, found by reasoning or by probes and not yet resolved:
   `make`. The ECO now runs each attempt as a process of its own
   (`flow/eco_route.sh`), which no flow has run yet. On a scratch copy of
   R13's ECO database with 28 nets unrouted, it ended in one attempt with 0
-  markers in 14.6 minutes.
+  markers in 14.6 minutes. With the passes cut to 1 in a scratch copy of the
+  flow, so that every attempt left markers, it ran four attempts one after
+  another (2, 2, 1, 1 markers), each in a process of its own, and ended
+  with status 0 and 1 marker written in the report, in 27.8 minutes.
 - Every stage after the ECO depends on `flow/eco.tcl`, which changed after
   R13 (commit dcc541d), so any `make` target in `build/r13` beyond the ECO
   (views, views-check, signoff) now runs the ECO again. R13's results stand
