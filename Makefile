@@ -14,18 +14,21 @@ REPORTS          := $(RESULTS)/reports
 LOGS             := $(RESULTS)/logs
 STAMPS           := $(RESULTS)/stamps
 
-THREADS          ?= 4
+# Placement and repair repeat exactly only at one thread count, so the counts
+# are pinned here: 8 for the stages, 12 for detailed routing.
+THREADS          ?= 8
 BANK_QUEUE_DEPTH ?= 4
 CORE_OUTLINE     ?=
 GPL_TIMING_DRIVEN ?= 1
 NETLIST          ?= $(RESULTS)/1_synth.v
 SDC_FUNC         ?= constraints/func.sdc
 SDC_SHIFT        ?= constraints/shift.sdc
+SDC_CAPTURE      ?= constraints/capture.sdc
 
 FLOW_HOME        ?= /opt/orfs/flow
 PLATFORM         := $(FLOW_HOME)/platforms/asap7
 
-export FLOW_HOME KIT_DIR RESULTS REPORTS THREADS NETLIST SDC_FUNC SDC_SHIFT CORE_OUTLINE BUILD BANK_QUEUE_DEPTH \
+export FLOW_HOME KIT_DIR RESULTS REPORTS THREADS NETLIST SDC_FUNC SDC_SHIFT SDC_CAPTURE CORE_OUTLINE BUILD BANK_QUEUE_DEPTH \
        GPL_TIMING_DRIVEN
 export TMPDIR    := /tmp
 
@@ -142,8 +145,8 @@ $(REPORTS)/4_place_units.png: flow/picture.py $(RESULTS)/4_place.odb
 # Clock tree and routing
 # ------------------------------------------------------------------------------
 
-# Detailed routing, in its own stage and in the ECO, may take twice the threads
-ROUTE_THREADS    ?= 8
+# Detailed routing, in its own stage and in the ECO, takes more threads
+ROUTE_THREADS    ?= 12
 export ROUTE_THREADS
 
 LATE_COMMON      := $(FLOW_COMMON) flow/helpers.tcl
@@ -233,13 +236,14 @@ views: $(VIEWS)/$(DESIGN)_ff.lib
 
 # Timing models and the written constraints follow the sign-off constraints,
 # so TEST_CONTROLS_FREE is dropped and scan_en and test_mode are held at 0.
-$(VIEWS)/$(DESIGN)_ff.lib: flow/views.tcl $(FLOW_COMMON) $(RESULTS)/7_final.gds $(SDC_FUNC) $(SDC_SHIFT)
+$(VIEWS)/$(DESIGN)_ff.lib: flow/views.tcl $(FLOW_COMMON) $(RESULTS)/7_final.gds $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE)
 	$(call run,VIEW_STEP=abstract $(OPENROAD) flow/views.tcl,8_abstract)
 	$(call run,VIEW_STEP=ss HANDOFF_VIEW=1 env -u TEST_CONTROLS_FREE $(OPENROAD) flow/views.tcl,8_liberty_ss)
 	$(call run,VIEW_STEP=tt HANDOFF_VIEW=1 env -u TEST_CONTROLS_FREE $(OPENROAD) flow/views.tcl,8_liberty_tt)
 	$(call run,VIEW_STEP=ff HANDOFF_VIEW=1 env -u TEST_CONTROLS_FREE $(OPENROAD) flow/views.tcl,8_liberty_ff)
 	$(call run,VIEW_STEP=func env -u TEST_CONTROLS_FREE $(OPENROAD) flow/views.tcl,8_sdc_func)
 	$(call run,VIEW_STEP=shift env -u TEST_CONTROLS_FREE $(OPENROAD) flow/views.tcl,8_sdc_shift)
+	$(call run,VIEW_STEP=capture env -u TEST_CONTROLS_FREE $(OPENROAD) flow/views.tcl,8_sdc_capture)
 	cp $(RESULTS)/7_final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(RESULTS)/7_final_ss.spef $(VIEWS)/$(DESIGN)_ss.spef
 	cp $(RESULTS)/7_final_ff.spef $(VIEWS)/$(DESIGN)_ff.spef

@@ -8,8 +8,8 @@ set views_dir $results_dir/views
 file mkdir $views_dir
 
 set step $::env(VIEW_STEP)
-if {$step ni {abstract ss tt ff func shift}} {
-    error "VIEW_STEP is abstract, ss, tt, ff, func or shift, not $step"
+if {$step ni {abstract ss tt ff func shift capture}} {
+    error "VIEW_STEP is abstract, ss, tt, ff, func, shift or capture, not $step"
 }
 
 # Lines naming the generator, put ahead of a written file
@@ -90,13 +90,13 @@ if {$step in {ss tt ff}} {
 # budgets on the register nearest the mean clock arrival. The tool writes
 # them out as plain SDC with that register as the reference pin, chosen with
 # both corners and their parasitics loaded.
-if {$step in {func shift}} {
+if {$step in {func shift capture}} {
     read_timing_views
     read_db $results_dir/7_final.odb
     read_spef -corner ss $results_dir/7_final_ss.spef
     read_spef -corner ff $results_dir/7_final_ff.spef
     set ::clock_tree_built 1
-    set source_sdc [expr {$step eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
+    set source_sdc $::env(SDC_[string toupper $step])
     read_sdc $source_sdc
 
     set sdc $views_dir/${design_name}_$step.sdc

@@ -48,6 +48,10 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
 # ------------------------------------------------------------------------------
 # Port drive, load and the budgets that the specification leaves to the block
 # ------------------------------------------------------------------------------
@@ -71,15 +75,39 @@ modes     = ["shift"]
 input_ns  = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# Tester budgets in capture, the same quarter of the 10 ns period as in shift
+[[timing.port]]
+name      = "*"
+modes     = ["capture"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
 # ------------------------------------------------------------------------------
 # Clocks and crossings
 # ------------------------------------------------------------------------------
+
+# The locked limits give clock entries for func and shift only; capture runs
+# every clock at the shift rate, with the shift entry's uncertainty.
+[[timing.clock]]
+name           = "*"
+modes          = ["capture"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.028]
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_cfg_n", "rst_nb_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each into a two-flop synchronizer of its own domain"
+
+# In capture, test_mode bypasses the synchronizers and each reset pin reaches
+# the synchronous resets of its domain directly. The tester drives it on that
+# domain's clock, and it is timed as an input with the tester budget.
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_cfg_n", "rst_nb_n"]
+modes  = ["capture"]
+reason = "test_mode bypasses the reset synchronizers; the tester drives each reset on its own clock, timed as a synchronous input with the tester budget"
 
 # ------------------------------------------------------------------------------
 # Structure

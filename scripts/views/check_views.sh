@@ -36,7 +36,7 @@ step gds_layers "$PYTHON_EXE" scripts/check_gds.py "$VIEWS/$DESIGN.gds" \
   --known-layers "$PLATFORM/KLayout/asap7.lyp" \
   --known-layers "$PLATFORM/KLayout/asap7.lyt"
 
-for mode in func shift; do
+for mode in func shift capture; do
   step "sdc_$mode" python3 scripts/views/check_sdc.py --written "$VIEWS/${DESIGN}_$mode.sdc" \
     --source "constraints/$mode.sdc" --netlist "$VIEWS/$DESIGN.v" --kit-lef "$KIT_LEF" \
     --platform "$PLATFORM" --out "$OUT/sdc" --threads "$THREADS"
