@@ -39,10 +39,11 @@ set eco_hold_margin     14
 set eco_leaf_threshold  10
 set eco_leaf_step       16
 
-# Passes of each reroute session. In R13 the first session stalled at 100
-# markers after eight passes, and the twelfth pass grew past 40 GB and was
-# killed. Markers left after these passes are routed again in a new session.
-set eco_route_passes    10
+# Passes of each reroute session, which end before the router's stubborn-tile
+# passes. The ninth pass, the first of those, grew to 47 GB at 12 threads in
+# the first release run and was killed (R13: the twelfth, past 40 GB).
+# Markers left after these passes are routed again in a new session.
+set eco_route_passes    8
 
 # Layers on which the clock tree's non-default rule falls back to the layer's
 # own width and spacing before the reroute
