@@ -145,9 +145,11 @@ $(REPORTS)/4_place_units.png: flow/picture.py $(RESULTS)/4_place.odb
 # Clock tree and routing
 # ------------------------------------------------------------------------------
 
-# Detailed routing, in its own stage and in the ECO, takes more threads
+# Detailed routing takes more threads. The ECO's reroute takes fewer, since
+# the router's stubborn-tile passes there grew to 47 GB at 12 threads.
 ROUTE_THREADS    ?= 12
-export ROUTE_THREADS
+ECO_ROUTE_THREADS ?= 6
+export ROUTE_THREADS ECO_ROUTE_THREADS
 
 LATE_COMMON      := $(FLOW_COMMON) flow/helpers.tcl
 

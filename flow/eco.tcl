@@ -39,11 +39,13 @@ set eco_hold_margin     14
 set eco_leaf_threshold  10
 set eco_leaf_step       16
 
-# Passes of each reroute session, which end before the router's stubborn-tile
-# passes. The ninth pass, the first of those, grew to 47 GB at 12 threads in
-# the first release run and was killed (R13: the twelfth, past 40 GB).
-# Markers left after these passes are routed again in a new session.
-set eco_route_passes    8
+# Passes and sessions of the reroute. The router turns to stubborn tiles once
+# a pass changes nothing, and those passes ripped up unguided wired nets and
+# grew past 44 GB at 12 threads (R13; the first release run at its seventh
+# and ninth pass). Six passes ended before them on that run's ECO. Markers
+# left after them are routed again in a new session.
+set eco_route_passes    6
+set eco_route_attempts  6
 
 # Layers on which the clock tree's non-default rule falls back to the layer's
 # own width and spacing before the reroute
@@ -90,7 +92,7 @@ if {$step eq "route"} {
     read_db $results_dir/6_eco_patch.odb
     set_routing_layers -signal $min_routing_layer-$max_routing_layer \
         -clock $min_clock_layer-$max_routing_layer
-    set_thread_count $::env(ROUTE_THREADS)
+    set_thread_count $::env(ECO_ROUTE_THREADS)
     set block [ord::get_db_block]
     set attempt $::env(ECO_ROUTE_ATTEMPT)
 

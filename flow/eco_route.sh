@@ -15,7 +15,7 @@ fi
 export ECO_STEP=route ECO_ROUTE_START=$(date +%s)
 attempt=1
 while true; do
-  ECO_ROUTE_ATTEMPT=$attempt openroad -no_splash -exit -threads "$ROUTE_THREADS" flow/eco.tcl
+  ECO_ROUTE_ATTEMPT=$attempt openroad -no_splash -exit -threads "$ECO_ROUTE_THREADS" flow/eco.tcl
   status=$?
   [ "$status" -eq 3 ] || exit "$status"
   attempt=$((attempt + 1))
