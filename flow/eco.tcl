@@ -39,12 +39,14 @@ set eco_hold_margin     14
 set eco_leaf_threshold  10
 set eco_leaf_step       16
 
-# Passes and sessions of the reroute. The router turns to stubborn tiles once
-# a pass changes nothing, and those passes ripped up unguided wired nets and
-# grew past 44 GB at 12 threads (R13; the first release run at its seventh
-# and ninth pass). Six passes ended before them on that run's ECO. Markers
-# left after them are routed again in a new session.
-set eco_route_passes    6
+# Last pass of each reroute session, and sessions. The router turns to
+# stubborn tiles once a guide-tile pass changes nothing, and there it rips up
+# wired nets whose guides the reroute cleared: the release run's ECO grew to
+# 47 GB in such a pass at 12 threads and at 6 (R13 past 40 GB). On that ECO
+# passes 0 to 3 ran as optimization and pass 4 on guide tiles, and pass 6 was
+# the first stubborn one. Markers left are routed again in a new session,
+# where few tiles are left for such a pass.
+set eco_route_passes    4
 set eco_route_attempts  6
 
 # Layers on which the clock tree's non-default rule falls back to the layer's
