@@ -10,25 +10,28 @@ limits are given in the document Bilby-HPART specification, and its ports and
 registers in Bilby-HPART interface. These notes give what the chip must provide
 and what it receives.
 
-The figures are those of R13, the run that passed sign-off. They are read from
-its sign-off report, its flow reports, its LEF abstract and Liberty views, and
-the project checks that ran after sign-off. The slot macro has only a typical
-Liberty view and an abstract. The power, the IR drop and the timing of the
-macro read and write paths rest on them and are estimates, marked as such where
-they are given.
+The figures are those of R14, the release run, which built the frozen RTL
+again from an empty build folder with the flow of commit baf589e. They are read
+from its sign-off report, its flow reports, its LEF abstract and Liberty views,
+the project checks that ran after sign-off and the read-back of its views.
+R14's sign-off passed every check but the IR drop, in which VDD exceeds its
+limit by 0.4 mV (section 6). R14 is therefore not signed off, and no release
+was tagged. The slot macro has only a typical Liberty view and an abstract.
+The power, the IR drop and the timing of the macro read and write paths rest
+on them and are estimates, marked as such where they are given.
 
 
 1. Outline, pins and blockage
 =============================
 
-The die of R13 is 159.84 um wide and 207.36 um tall, with the core 2.16 um
+The die of R14 is 159.84 um wide and 207.36 um tall, with the core 2.16 um
 inside each edge (155.52 um by 203.04 um). Positions below are measured from
 the lower left corner of the die, which is the origin of the LEF abstract.
 
 Signal pins are 0.024 um wide and reach 0.192 um into the block from its edge.
 They lie on M5 on the north and south edges and on M4 on the west and east
 edges. The following table gives the pins of each edge in the LEF abstract of
-R13, with the span of their centres along the edge.
+R14, with the span of their centres along the edge.
 
 .. list-table::
    :header-rows: 1
@@ -100,10 +103,11 @@ edge.
      - West, M4
      - y 103.932 um
 
-The LEF abstract obstructs the whole outline on all layers from M1 to M7, so
-the chip cannot route over the block. The stack has nothing above M7, and the
-only signals that cross the block are those of the pass-through (section 4).
-The project's GDS check of R13 found no shape on M8, M9, V7, V8 or V9.
+The LEF abstract of R14 obstructs the whole outline on all layers from M1 to
+M7, so the chip cannot route over the block. The stack has nothing above M7,
+and the only signals that cross the block are those of the pass-through
+(section 4).
+The project's GDS check of R14 found no shape on M8, M9, V7, V8 or V9.
 
 
 2. Clocks
@@ -119,7 +123,8 @@ other two, and no signal crosses between it and them.
 The clk_cfg edge may arrive at most 20 ps before or after the clk_core edge at
 the pins. The block's constraints add those 20 ps to the setup and hold
 uncertainty of every path between the two clocks, in both directions (48 ps and
-28 ps instead of 28 ps and 8 ps), and R13 is signed off with that skew present.
+28 ps instead of 28 ps and 8 ps), and R14's sign-off timed the ``func`` and
+``capture`` modes with that skew present.
 A larger skew has not been timed. Chip sign-off must hold the skew between the
 two pins to 20 ps at every corner, since the Liberty model does not show these
 paths.
@@ -127,8 +132,8 @@ paths.
 The port budgets of Bilby-HPART interface are counted from the mean clock
 arrival at the port registers. The chip therefore times each interface against
 the insertion delays in the following table. The arrivals and the port register
-skew are from the clocks check of R13's sign-off, and the pin capacitances from
-R13's Liberty views.
+skew are from the clocks check of R14's sign-off, and the pin capacitances from
+R14's Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -142,26 +147,26 @@ R13's Liberty views.
      - Pin capacitance at SS / TT / FF
    * - clk_core
      - 943 ps
-     - 611
-     - 372.1 / 278.1 / 224.2 ps
-     - 29.1 ps (47.2 ps)
-     - 4.42 / 4.51 / 4.65 fF
+     - 607
+     - 371.2 / 277.0 / 223.0 ps
+     - 22.8 ps (47.2 ps)
+     - 4.47 / 4.56 / 4.70 fF
    * - clk_cfg
      - 1,886 ps
      - 152
-     - 380.2 / 281.3 / 223.6 ps
-     - 20.9 ps (94.3 ps)
+     - 371.8 / 275.7 / 218.9 ps
+     - 11.8 ps (94.3 ps)
      - 0.76 / 0.79 / 0.84 fF
    * - clk_nb
      - 1,000 ps
      - 1,027
-     - 230.8 / 170.5 / 136.2 ps
-     - 20.4 ps (50.0 ps)
-     - 10.89 / 11.07 / 11.35 fF
+     - 232.6 / 171.6 / 136.9 ps
+     - 15.1 ps (50.0 ps)
+     - 11.06 / 11.24 / 11.52 fF
 
-In the ``shift`` mode all three clocks run at 100 MHz with their rising edges
-aligned at the pins. The resets act at clock edges, so each clock must run
-while its reset is asserted.
+In the ``shift`` and ``capture`` modes all three clocks run at 100 MHz with
+their rising edges aligned at the pins. The resets act at clock edges, so each
+clock must run while its reset is asserted.
 
 
 3. Resets and mode controls
@@ -208,7 +213,9 @@ transfer in progress, so the register master must be reset with it.
 
 The mode is set by ``scan_en`` and ``test_mode``, as the following table
 shows. In ``test_mode`` each synchronizer is bypassed and the pin drives its
-domain reset directly.
+domain reset directly. Each mode has its own constraints (``func.sdc``,
+``shift.sdc`` and ``capture.sdc``), and the last column gives the runs whose
+sign-off timed it.
 
 .. list-table::
    :header-rows: 1
@@ -225,27 +232,31 @@ domain reset directly.
      - 0
      - 943, 1,886 and 1,000 ps
      - Asynchronous, synchronized in the block
-     - Signed off in R13
+     - Timed in R14, passes
    * - ``shift``
      - 1
      - 1
      - 100 MHz, edges aligned
      - Held deasserted (high)
-     - Signed off in R13
+     - Timed in R14, passes
    * - ``capture``
      - 0
      - 1
      - 100 MHz, edges aligned
-     - Driven by the tester
-     - Not signed off
+     - Driven by the tester through the bypass
+     - Timed in R14, passes
 
-Both controls are static within a mode. Sign-off times them as constants, so
-the chip must change them only between modes. The flow bounds their paths to
-two clk_core periods (1,886 ps) during placement and repair, and sign-off does
-not time them. The chip must allow at least that time after a change before
-the new mode is used. The ``capture`` mode has constraints and a
-flow-STA check, which has run only on R13's placement database with ideal
-clocks.
+Both controls are static within a mode. Sign-off holds them as constants in
+every mode, so the chip must change them only between modes. The flow bounds
+their paths to two clk_core periods (1,886 ps) during placement and repair.
+The chip must allow at least that time after a change before the new mode is
+used.
+
+The three modes pass every timing item of R14's sign-off (slack, clocks and
+port skew at SS, TT and FF). R14 as a whole is not signed off, since its IR
+drop check fails (section 6). In ``capture`` the worst reset paths hold by
++50.0 ps at SS and +17.5 ps at FF (``rst_nb_n`` and ``rst_core_n`` into the
+first synchronizer flop), read from the timing tables of that sign-off.
 
 
 4. Pass-through
@@ -263,9 +274,9 @@ Each ``nb_out_data[i]`` pin lies at the same height as ``nb_in_data[i]``, from
 pins lie at 103.692 um. Inside the block the specification plans the bus as a
 band on M6 of at least 44 um across the logic band, with part of it on M4
 where M6 is short (section 13.3). The width and the layers of the routed band
-are not in any report of R13 and are not available here.
+are not in any report of R14 and are not available here.
 
-The following table gives the pass-through figures of R13.
+The following table gives the pass-through figures of R14.
 
 .. list-table::
    :header-rows: 1
@@ -275,16 +286,16 @@ The following table gives the pass-through figures of R13.
      - Value
      - Source
    * - Worst clk_nb setup slack at SS
-     - +144.2 ps
+     - +139.1 ps
      - Final stage
    * - Worst clk_nb hold slack at FF
-     - +14.0 ps
+     - +13.9 ps
      - Final stage
-   * - Worst output hold slack at FF, ``nb_out_data[337]``
-     - +38.4 ps
+   * - Worst output hold slack at FF, ``nb_out_data[334]``
+     - +37.4 ps
      - Sign-off
    * - clk_nb register spread at SS
-     - 33.9 ps over 1,028 registers
+     - 25.7 ps over 1,028 registers
      - Final stage
 
 
@@ -295,7 +306,7 @@ The block's grid runs on M1 to M7 and is fed only from the chip's M7 straps at
 the north and south edges. Its vertical M7 straps, 0.544 um wide, run the full
 height of the die. Each strap ends in a feed point at both edges, which the
 LEF abstract shows as a supply pin of 0.544 um by 1 um on M7. The following
-table gives the feed points of R13 (``3_pdn_feeds.txt`` and the LEF abstract).
+table gives the feed points of R14 (``3_pdn_feeds.txt`` and the LEF abstract).
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +341,7 @@ width therefore move off a uniform chip grid by 0.096 um per instance. The
 chip's straps must then follow the origin of each instance, or the instances
 must be placed at x steps that are multiples of 3.264 um.
 
-The grid's track shares in R13 are given in the following table
+The grid's track shares in R14 are given in the following table
 (``3_pdn_tracks.txt``).
 
 .. list-table::
@@ -357,9 +368,9 @@ The grid's track shares in R13 are given in the following table
 6. Power and IR drop
 ====================
 
-The power of one instance was computed by R13's sign-off at TT (0.70 V, 25 C)
+The power of one instance was computed by R14's sign-off at TT (0.70 V, 25 C)
 in the ``func`` mode, on the activity of the bench run ``+test=workload`` over
-5,134 ns (549.6 nJ). The following table gives it by group.
+5,134 ns (550.4 nJ). The following table gives it by group.
 
 .. list-table::
    :header-rows: 1
@@ -372,11 +383,11 @@ in the ``func`` mode, on the activity of the bench run ``+test=workload`` over
    * - Sequential cells
      - 18.8 mW
    * - Clock tree
-     - 13.2 mW
+     - 13.3 mW
    * - Combinational cells
      - 11.9 mW
    * - Total for one instance (estimate)
-     - 107.0 mW
+     - 107.2 mW
    * - Leakage, included above
      - 2.2 mW
 
@@ -388,10 +399,11 @@ leakage). Each macro therefore draws 3.94 to 3.96 mW in the IR analysis, about
 the macro is available. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
-The IR analysis of R13's sign-off is static, on the power above, with all feed
+The IR analysis of R14's sign-off is static, on the power above, with all feed
 points of both edges held at an ideal supply. The following table gives the
 drop of each rail against the limit of 3% of 0.70 V (21.0 mV). Both drops are
-estimates.
+estimates. The VDD drop exceeds the limit by 0.4 mV, and R14's sign-off fails
+on it.
 
 .. list-table::
    :header-rows: 1
@@ -404,27 +416,27 @@ estimates.
      - Current
      - Worst place
    * - VDD
-     - 20.7 mV (2.96%)
-     - 0.3 mV
+     - 21.4 mV (3.06%)
+     - -0.4 mV (fails)
      - 12.7 mV
-     - 152.9 mA
-     - ``clk_core_gate_buffer_15``, (74.169, 75.870) um
+     - 153.1 mA
+     - ``clkbuf_1_0_0_clk_core_regs``, (73.926, 76.950) um
    * - VSS
-     - 20.2 mV (2.88%)
-     - 0.8 mV
-     - 12.8 mV
-     - 152.9 mA
-     - ``clk_core_gate_buffer_15``, (74.169, 75.600) um
+     - 20.6 mV (2.94%)
+     - 0.4 mV
+     - 12.9 mV
+     - 153.1 mA
+     - ``clk_core_gate_buffer_42``, (82.971, 104.220) um
 
 The chip's drop up to the feed points adds to the block's. The block takes the
-whole 3% itself, and the chip's grid must hold its drop to the feed points
-within the chip's total less 21 mV per rail. The chip's total is not given in
-any document of this project. A feed point left unconnected has not been
-analysed.
+whole 3% itself, and more on VDD in R14, so the chip's grid must hold its drop
+to the feed points within the chip's total less the block's drop on each rail
+(21.4 mV on VDD and 20.6 mV on VSS). The chip's total is not given in any
+document of this project. A feed point left unconnected has not been analysed.
 
 The current of each feed point was summed from the currents of the M7
-segments next to it in the sign-off IR analysis. The following table gives the
-result, which is an estimate like the drop.
+segments next to it in R14's sign-off IR analysis. The following table gives
+the result, which is an estimate like the drop.
 
 .. list-table::
    :header-rows: 1
@@ -437,13 +449,13 @@ result, which is an estimate like the drop.
      - Smallest feed point
    * - VDD
      - 79.3 mA
-     - 73.6 mA
-     - 3.95 mA
+     - 73.8 mA
+     - 3.96 mA
      - 0.48 mA
    * - VSS
-     - 78.7 mA
-     - 74.2 mA
-     - 3.66 mA
+     - 78.8 mA
+     - 74.3 mA
+     - 3.67 mA
      - 0.41 mA
 
 
@@ -451,7 +463,7 @@ result, which is an estimate like the drop.
 ==============================
 
 The following table gives the totals for the chip's eight instances, each
-eight times the figure of one instance in R13.
+eight times the figure of one instance in R14.
 
 .. list-table::
    :header-rows: 1
@@ -461,17 +473,17 @@ eight times the figure of one instance in R13.
      - One instance
      - Eight instances
    * - Power at TT on the workload (estimate)
-     - 107.0 mW
-     - 856.3 mW
+     - 107.2 mW
+     - 857.6 mW
    * - Current per rail at 0.70 V (estimate)
-     - 152.9 mA
-     - 1.22 A
+     - 153.1 mA
+     - 1.23 A
    * - Slot macro power (estimate)
      - 63.2 mW
      - 505.6 mW
    * - Clock tree power
-     - 13.2 mW
-     - 105.5 mW
+     - 13.3 mW
+     - 106.7 mW
    * - Feed points on M7
      - 192
      - 1,536
@@ -479,8 +491,8 @@ eight times the figure of one instance in R13.
      - 3
      - 24
    * - Clock pin load at TT, clk_core / clk_cfg / clk_nb
-     - 4.51 / 0.79 / 11.07 fF
-     - 36.1 / 6.3 / 88.5 fF
+     - 4.56 / 0.79 / 11.24 fF
+     - 36.5 / 6.3 / 89.9 fF
 
 Each instance needs its clk_cfg within 20 ps of its clk_core at its pins, at
 every corner. The block sets no limit on the skew between instances.
@@ -507,7 +519,7 @@ all eight instances to their feed points within the chip's share of the drop.
 
 The block has full scan in 24 chains, one clock domain to each chain. Chain i
 runs from ``scan_in[i]`` to ``scan_out[i]``. The following table gives the
-chains of R13's final netlist (``5_1_scan_chains.txt`` and the scan shift
+chains of R14's final netlist (``5_1_scan_chains.txt`` and the scan shift
 simulation). Each chain of 549 flops inverts the data between its ports.
 
 .. list-table::
@@ -544,7 +556,7 @@ The chains hold 12,721 flops. The longest has 550, and a pattern is therefore
 loaded in 550 shift cycles while the previous response is unloaded, 5.5 us at
 100 MHz, before its capture cycles. No ATPG has been run, and the pattern count
 and the test time are not available. The project's scan shift simulation on
-R13's final netlist passed on all chains. It ran 678 cycles (the longest chain
+R14's final netlist passed on all chains. It ran 678 cycles (the longest chain
 plus 128 pattern bits) and compared between 128 and 526 bits at each
 ``scan_out``.
 
@@ -554,14 +566,24 @@ budget is 2.5 ns in and out on all ports, a quarter of the shift period. The
 macros are not in the chains, and their contents are lost in shift, because
 their gated clocks run while ``scan_en`` is high.
 
+In ``capture`` the clocks stay at 100 MHz with their edges aligned, and the
+scan muxes and clock gates take their functional inputs. The tester drives
+each reset on its own clock, and the pin reaches the synchronous reset of its
+domain through the bypass. Every port, the three resets included, has the same
+tester budget of 2.5 ns in and out as in ``shift``, counted from the mean clock
+arrival at the port registers.
+In R14's sign-off the worst ``capture`` setup slack is +4,526.1 ps at SS
+(``rst_core_n`` to ``s_axis_tready``) and the worst hold slack +6.2 ps at FF,
+on a path into a scan input (SI), the same as in the other modes.
+
 
 9. Hand-off views
 =================
 
 ``make views`` writes the following views from the final database into
-``build/bilby_hpart/views/``. R13's views were written from its final database
-into ``build/r13/bilby_hpart/views/``. The LEF, Liberty, netlist and SDC
-views each open with a line that names the command that generated them.
+``build/bilby_hpart/views/``, and it wrote R14's views from R14's final
+database. The LEF, Liberty, netlist and SDC views each open with a line that
+names the command that generated them.
 
 .. list-table::
    :header-rows: 1
@@ -590,17 +612,73 @@ views each open with a line that names the command that generated them.
      - Parasitics of the routed layout. One set of RC rules serves all
        three corners.
    * - SDC
-     - ``bilby_hpart_func.sdc``, ``bilby_hpart_shift.sdc``
-     - Constraints of the ``func`` and ``shift`` modes, written by the tool.
-       The ``capture`` mode has no view.
+     - ``bilby_hpart_func.sdc``, ``bilby_hpart_shift.sdc``,
+       ``bilby_hpart_capture.sdc``
+     - Constraints of the ``func``, ``shift`` and ``capture`` modes, each
+       written by the tool in a session of its own and self-contained.
 
-The read-back of the views (``make views-check``) has not been run on R13's
-views. OpenROAD's timing model gives each output one clock-to-output delay,
-the longest, so hold read from the Liberty views at the chip level is
-optimistic.
+``make views-check`` read R14's views back, and 5 of its 8 steps passed: the
+pins, the GDS layers and the three SDC files, each SDC read alone. The port
+checks at SS, TT and FF failed, each only on the shortest clock-to-output of
+the outputs. Input setup and hold, the longest clock-to-output and the slack
+at the port budgets agree between the block and its Liberty model within
+4.1 ps at every corner. OpenROAD's timing model (``write_timing_model``)
+gives each output only its longest clock-to-output delay, so hold read from
+the Liberty views at the chip level is optimistic.
+
+The following table gives the shortest clock-to-output of the block at SS for
+each interface, with the routed parasitics and without input drivers or
+derates. The chip must time the hold of the block's outputs with these
+figures instead of the Liberty arcs. The last column gives the output at which
+the Liberty arc differs most from the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 18 18 30
+
+   * - Interface
+     - Outputs
+     - Block shortest
+     - Liberty shortest
+     - Largest difference
+   * - Egress
+     - 295
+     - 456.9 ps
+     - 476.3 ps
+     - 158.3 ps, ``m_axis_tvalid``
+   * - Ingress
+     - 1
+     - 586.9 ps
+     - 693.3 ps
+     - 106.4 ps, ``s_axis_tready``
+   * - Pass-through
+     - 513
+     - 299.1 ps
+     - 314.6 ps
+     - 72.4 ps, ``nb_out_valid``
+   * - Registers
+     - 41 (39 timed)
+     - 472.3 ps
+     - 483.1 ps
+     - 145.9 ps, ``s_axil_arready``
+   * - Scan, clk_core
+     - 21
+     - 455.9 ps
+     - 476.3 ps
+     - 22.1 ps, ``scan_out[3]``
+   * - Scan, clk_cfg
+     - 1
+     - 538.1 ps
+     - 549.4 ps
+     - 11.3 ps, ``scan_out[21]``
+   * - Scan, clk_nb
+     - 2
+     - 305.1 ps
+     - 318.6 ps
+     - 13.6 ps, ``scan_out[23]``
 
 The macros have only a typical timing view, which the block's timing uses at
-SS and FF with a 10% derate. The slack of the macro paths in R13's sign-off,
+SS and FF with a 10% derate. The slack of the macro paths in R14's sign-off,
 given in the following table, is therefore an estimate. The hold of the read
 data is not reported apart from the other paths into the capture registers.
 
@@ -612,13 +690,13 @@ data is not reported apart from the other paths into the capture registers.
      - Setup at SS
      - Hold at FF
    * - Write address, data and enable into the macro
-     - +444.2 ps
-     - +12.6 ps
+     - +413.0 ps
+     - +13.2 ps
    * - Read address and enable into the macro
-     - +598.1 ps
-     - +13.6 ps
+     - +604.6 ps
+     - +12.6 ps
    * - Read data into the capture register
-     - +533.3 ps
+     - +445.1 ps
      - Not available
 
 The kit derivation script, ``flow/kit/derive_kit.py``, is handed over with the

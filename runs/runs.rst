@@ -166,3 +166,23 @@ from the frozen RTL.
      - 0 (sign-off)
      - 86,463 cells, 51.9%
      - r13_closure.rst
+   * - R14a
+     - 574f819, 8000e2f, 1784b37, baf589e (ECO), RTL 7255b01
+     - first release attempt from a clean clone; its ECO reroute was killed out of memory three times, then rerouted by calling the reroute script on the same build; its sign-off failed on the VDD drop (3.05%)
+     - +17.9 (sign-off)
+     - 0
+     - +8.5 (FF, sign-off)
+     - 0 (GRT)
+     - 0 (sign-off)
+     - 86,535 cells, 51.9%
+     - r14_release.rst, section 1
+   * - R14
+     - 1784b37, moved to baf589e before the ECO, RTL 7255b01
+     - release run, ``make signoff`` from a clean clone with an empty build folder; SIGNOFF FAIL on the VDD drop only
+     - +24.0 (sign-off)
+     - 0
+     - +6.2 (FF, sign-off)
+     - 0 (GRT)
+     - 0 (sign-off)
+     - 86,536 cells, 51.9%
+     - r14_release.rst
