@@ -296,6 +296,8 @@ proc hang_gates {clock_name} {
         if {$round > 0 && !$changed} { break }
     }
 
+    spread_gate_cells $clock_name
+
     estimate_parasitics -placement
     set reference [mean_arrival $clock_name]
     foreach entry $hung {
@@ -305,6 +307,70 @@ proc hang_gates {clock_name} {
     }
     puts [format "hang_gates: %s, %d gates hung, %d taps corrected, %d delay buffers, register arrival %.1f ps at SS" \
         $clock_name [llength $hung] $corrected $padded $reference]
+}
+
+# Gate buffers and their delay cells that sit on one spot are set out on a
+# grid around it before legalisation. Gates that want the same early arrival
+# take the same tap, so in R14 some twenty of them sat at one tap pin, and
+# the current that they draw through the rails there made the worst point of
+# the VDD drop (21.4 mV against about 19.6 mV around it). The cells move a few
+# um at most; the arrivals are reported after the move.
+proc spread_gate_cells {clock_name} {
+    global gate_spread_radius gate_spread_pitch gate_spread_columns
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set radius [expr {$gate_spread_radius * $dbu}]
+    lassign $gate_spread_pitch pitch_x pitch_y
+    set cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match ${clock_name}_gate_buffer_* $name] || [string match ${clock_name}_gate_delay_* $name]} {
+            lappend cells [list $name $inst]
+        }
+    }
+    # Clusters, each seeded by its first cell in name order
+    set clusters {}
+    foreach entry [lsort -dictionary -index 0 $cells] {
+        set inst [lindex $entry 1]
+        lassign [center $inst] x y
+        set found -1
+        for {set index 0} {$index < [llength $clusters]} {incr index} {
+            lassign [lindex $clusters $index] seed_x seed_y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $radius} {
+                set found $index
+                break
+            }
+        }
+        if {$found < 0} {
+            lappend clusters [list $x $y [list $inst]]
+        } else {
+            lassign [lindex $clusters $found] seed_x seed_y members
+            lset clusters $found [list $seed_x $seed_y [concat $members [list $inst]]]
+        }
+    }
+    set moved 0
+    set largest 0
+    foreach cluster $clusters {
+        lassign $cluster seed_x seed_y members
+        set count [llength $members]
+        set largest [expr {max($largest, $count)}]
+        if {$count < 2} { continue }
+        set columns [expr {min($count, $gate_spread_columns)}]
+        set rows [expr {($count + $columns - 1) / $columns}]
+        set index 0
+        foreach inst $members {
+            set column [expr {$index % $columns}]
+            set row [expr {$index / $columns}]
+            set x [expr {$seed_x + round(($column - ($columns - 1) / 2.0) * $pitch_x * $dbu)}]
+            set y [expr {$seed_y + round(($row - ($rows - 1) / 2.0) * $pitch_y * $dbu)}]
+            set box [$inst getBBox]
+            $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+            incr moved
+            incr index
+        }
+    }
+    puts "spread_gate_cells: $clock_name, [llength $cells] cells in [llength $clusters] spots,\
+          largest $largest, $moved set out on a grid"
 }
 
 # Removes buffers, dummy loads and nets up the tree while a net drives nothing

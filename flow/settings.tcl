@@ -78,11 +78,14 @@ set rail_pitch         0.54
 set strap_spacing      0.072
 
 # M5 straps at the widest width of the kit's table, which loses the least to
-# spacing: 28 pairs one every 5.616 um, centred on the core (17.7 % of the
-# width per net)
+# spacing: 36 pairs one every 4.32 um, centred on the core (22.8 % of the
+# width per net). M5 carries the current to mid-die alongside M7, which is at
+# its 40 % cap. At 28 pairs every 5.616 um (17.7 %) R14's VDD drop was 21.4
+# mV; the same database with this grid solved 2.2 mV lower. The pitch is a
+# multiple of both the M5 track (0.048 um) and the site (0.054 um).
 set m5_width           0.984
-set m5_pitch           5.616
-set m5_offset          1.4
+set m5_pitch           4.32
+set m5_offset          1.644
 
 # M6 ties M5 to M7: a pair every 6.464 um over the logic and every 3.24 um
 # over the macros. Both patterns are symmetric, so that the pairs nearest the
@@ -173,6 +176,13 @@ set gate_buffer          BUFx4_ASAP7_75t_L
 set gate_buffer_delay    25
 set macro_clock_lead     45
 set gate_tap_weight      0.5
+
+# Gate buffers and delay cells within this many um of each other are set out
+# on a grid at this pitch (um in x and y, the y pitch two rows) and this many
+# columns wide, so that their current spreads over several rail segments.
+set gate_spread_radius   3.0
+set gate_spread_pitch    {2.16 1.08}
+set gate_spread_columns  5
 
 # clk_cfg is timed against clk_core, so its tree gets a delay chain at the
 # root up to the clk_core register arrival.
