@@ -2,14 +2,14 @@
 Bilby-HPART release 1.0
 =========================
 
-Release 1.0 has not been tagged. Its run, R14, is ``make signoff`` from a
-clean clone with an empty build folder (commit 1784b37, moved to baf589e
-before the ECO stage), at 8 threads, 12 for detailed routing and 6 for the
-ECO's reroute. It ended SIGNOFF FAIL on the static VDD drop alone, 21.4 mV
-(3.06%) against 3%, so ``signoff run --release`` was not run. These notes
-give the contents, the views and R14's figures for the release that
-follows. The run's record is ``runs/r14_release.rst``. The RTL is frozen at
-commit 7255b01.
+Release 1.0 is tagged v1.0. Its run, R15, is ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone of commit c3877dd with an empty
+build folder, at 8 threads, 12 for detailed routing and 6 for the ECO's
+reroute. It ended SIGNOFF PASS after 3 hours 6 minutes. ``signoff run
+--release`` on the same build then ended SIGNOFF PASS with 28 checks passed,
+record included. The
+tagged commit adds only R15's records and documents to c3877dd. The run's
+record is ``runs/r15_release.rst``. The RTL is frozen at commit 7255b01.
 
 
 1. Contents
@@ -55,7 +55,7 @@ commit 7255b01.
 Liberty, netlist and SDC views open with a line that names the tool and
 script that generated them. ``make views-check`` reads each one back in a
 consumer, and ``make views-negatives`` shows each read-back failing on a bad
-input. The results below are from R14's views.
+input. The results below are from R15's views.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +63,7 @@ input. The results below are from R14's views.
 
    * - View
      - File
-     - Read-back on R14
+     - Read-back on R15
    * - GDS
      - ``bilby_hpart.gds``
      - Layers read with the kit's layer map; nothing above M7 (passes)
@@ -76,7 +76,7 @@ input. The results below are from R14's views.
      - Loaded with the LEF in OpenROAD under a one-instance wrapper; port
        arcs against the block's own timing and the port budgets. Fails at
        every corner on the outputs' shortest clock-to-output only, since
-       the model gives each output its longest arc (up to 158.3 ps at
+       the model gives each output its longest arc (up to 156.8 ps at
        ``m_axis_tvalid`` at SS)
    * - Netlist
      - ``bilby_hpart.v``
@@ -90,42 +90,43 @@ input. The results below are from R14's views.
      - Read alone on the netlist, plain and self-contained, clocks as
        committed (pass)
 
-Each read-back was shown failing on a bad input (``make views-negatives``)
-only on scratch views from R13's tree stage, not on R14's views.
+``make views-negatives`` ran on R15's views, and each read-back rejected
+its bad input in all 21 cases.
 
 
 3. Figures at release
 =====================
 
-The figures are those of R14. The power, the IR drop and the timing of the
-slot macro's paths rest on its typical view and are estimates.
+The figures are those of R15's sign-off. The power, the IR drop and the
+timing of the slot macro's paths rest on its typical view and are
+estimates.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
-     - R14
+     - R15
    * - func setup WNS at SS / TT / FF
-     - +24.0 / +153.9 / +215.7 ps, TNS 0
+     - +0.6 / +130.7 / +196.7 ps, TNS 0
    * - func hold WNS at SS / TT / FF
-     - +27.1 / +14.5 / +6.2 ps
+     - +21.7 / +17.7 / +7.8 ps
    * - shift setup WNS at SS / TT / FF
-     - +6923 / +7089 / +7180 ps
+     - +6941 / +7099 / +7179 ps
    * - capture setup WNS at SS / TT / FF
-     - +4526 / +4643 / +4709 ps
+     - +4535 / +4675 / +4748 ps
    * - clk_core register spread, port register skew
-     - 41.8 ps, 22.8 ps
+     - 40.3 ps, 25.2 ps
    * - Clock slew at TT
-     - 57.5 ps, no pin over 60 ps
+     - 39.4 ps, no pin over 60 ps
    * - Power at TT on the workload (estimate)
-     - 107.2 mW
+     - 107.1 mW
    * - IR drop, VDD and VSS (estimate)
-     - 21.4 mV (3.06%, fails), 20.6 mV (2.94%)
+     - 18.0 mV (2.57%), 18.5 mV (2.65%)
    * - Router markers, DRC, LVS
      - 0, 0 (68 of 336 windows), clean
    * - Cells at synthesis, final
-     - 77,808, 86,536
+     - 77,808, 86,518
    * - Die, utilization
      - 159.84 x 207.36 um, 51.9%
    * - Scan
@@ -138,8 +139,9 @@ slot macro's paths rest on its typical view and are estimates.
 The known weaknesses are listed, each with its reason, in the README
 (section Status). The ones that bear on integration are the following.
 
-* The VDD drop of R14 misses its limit by 0.4 mV, so the block is not
-  signed off.
+* The setup margin at SS is +0.6 ps at sign-off, on a counter loop inside
+  the block. The flow's own final timing reads -5.0 ps there, so a rebuild
+  that differs after placement can miss.
 * Hold read from the Liberty views at the top is optimistic, since each
   output has only its longest clock-to-output. The integration notes give
   the block's shortest clock-to-output for each interface.
@@ -167,5 +169,5 @@ counts are pinned in the Makefile (``THREADS`` 8, ``ROUTE_THREADS`` 12), and
 the placement and repairs repeat exactly only at those counts. Each stage
 runs again when the content of its inputs changes, not their dates.
 
-R14 took 2 hours 18 minutes on 15 cores from an empty build folder, with
-detailed routing and the ECO's reroute at about 14 GB of memory each.
+R15 took 3 hours 6 minutes on 15 cores from an empty build folder, with
+detailed routing and the ECO's reroute at about 13 GB of memory each.

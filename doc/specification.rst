@@ -1045,9 +1045,9 @@ No cell, route or pin lies above M7.
 The grid uses M1 to M7 and has the following layers.
 
 * M1 and M2 rails on the cell rows.
-* Vertical M5 straps, about 25% of the M5 tracks per net over the macro rows,
-  where they also take the macros' M4 supply pins, and about 10% per net over
-  the logic band.
+* Vertical M5 straps over the full core height, 25% of the M5 tracks per net,
+  which also take the macros' M4 supply pins. The plan below assumed about
+  10% per net over the logic band.
 * Horizontal M6 straps, at most 25% of the M6 tracks in all, which tie M5 to M7.
 * Vertical M7 straps, at most 40% of the M7 tracks in all (20% per net).
 
@@ -1106,10 +1106,13 @@ wide, lost tracks to a 0.096 um gap and to track alignment, so 37.6% of the M7
 tracks gave only about 15% metal per net. The grid therefore places each pair of
 0.544 um M7 straps on the track grid at the minimum gap, which gives 16.8% metal
 per net for 39.5% of the tracks, and
-0.984 um M5 straps over the full core height (38.9% of the M5 tracks, 17.7%
-metal per net), with denser M6 over the macro rows. The drop analysis at the
-floorplan, on an estimated 114.6 mW, then gives 19.0 mV on VDD and 18.2 mV on
-VSS (runs/r05_floorplan_drop.rst).
+0.984 um M5 straps over the full core height, with denser M6 over the macro
+rows. With the M5 straps at 38.9% of the M5 tracks (17.7% metal per net),
+the drop analysis at the floorplan, on an estimated 114.6 mW, gave 19.0 mV on
+VDD and 18.2 mV on VSS (runs/r05_floorplan_drop.rst), but the routed block
+of R14 dropped 21.4 mV on VDD at sign-off. The M5 straps were therefore made
+denser, to 50.0% of the M5 tracks (22.8% metal per net), and R15's sign-off
+reads 18.0 mV on VDD and 18.5 mV on VSS (runs/r15_release.rst).
 
 
 15. Timing

@@ -186,3 +186,13 @@ from the frozen RTL.
      - 0 (sign-off)
      - 86,536 cells, 51.9%
      - r14_release.rst
+   * - R15
+     - c3877dd, RTL 7255b01
+     - release run, ``make signoff`` from a clean clone with an empty build folder at one commit, with denser M5 straps and the gate buffers set apart; SIGNOFF PASS, released as 1.0
+     - +0.6 (sign-off)
+     - 0
+     - +7.8 (FF, sign-off)
+     - 0 (GRT)
+     - 0 (sign-off)
+     - 86,518 cells, 51.9%
+     - r15_release.rst

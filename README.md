@@ -8,61 +8,53 @@ a second 256-bit stream with the partition in TDEST. A 512-bit neighbour bus
 passes through on its own clock. The block is implemented flat on ASAP7 with the
 metal stack cut at M7, at 1.06 GHz, with 16 two-port slot memories.
 
-<img src="runs/r14_routed.png" width="240" alt="Routed layout of R14: macro rows on the north and south edges, logic between them">
+<img src="runs/r15_routed.png" width="240" alt="Routed layout of R15: macro rows on the north and south edges, logic between them">
 
-Release 1.0 is not made. Its run, R14, built every stage from the kit to the
-views with `make signoff` in a clean clone with an empty build folder, and
-ended SIGNOFF FAIL on one item: the static VDD drop is 21.4 mV (3.06%)
-against the limit of 3%, beside the clk_core root buffers near the middle
-of the die. Every other check passed or was not applicable, signoff/pending
-is empty, and the project's own checks passed 5 of 5. `signoff run
---release` was not run, and no tag was made. The last signed-off layout is
-still R13 (runs/r13_closure.rst), built at earlier commits without the
-capture mode. The RTL is frozen at commit 7255b01.
-
-R14 was started from commit 1784b37 and moved, during global routing and
-before its ECO stage began, to commit baf589e, whose only change is the
-ECO's reroute pass count (runs/r14_release.rst, section 1). Every stage ran
-once. Three earlier attempts were killed out of memory in the ECO's
-reroute.
+Release 1.0 is tagged v1.0. Its run, R15, built every stage from the kit to
+the views with `make signoff SIGNOFF_ARGS=--record` in a clean clone of
+commit c3877dd with an empty build folder, and ended SIGNOFF PASS. `signoff run --release` on the same build then passed
+all 28 applicable checks, record included (runs/r15_release.rst, section 4).
+signoff/pending is empty, and the project's own checks passed 5 of 5. The
+tag's commit adds only R15's records and documents to c3877dd. The RTL is
+frozen at commit 7255b01. The run's record is runs/r15_release.rst.
 
 ## Targets and results
 
-Each figure names the run in [runs/](runs/runs.rst) that produced it. R14 is
-the release run in a clean clone (flow of commit baf589e, RTL 7255b01, 8
-threads, 12 for detailed routing and 6 for the ECO's reroute, 2 hours 18
-minutes), judged by its own `make signoff SIGNOFF_ARGS=--record`, which
-renewed runs/signoff.csv.
+Each figure names the run in [runs/](runs/runs.rst) that produced it. R15 is
+the release run in a clean clone (commit c3877dd, RTL 7255b01, 8 threads,
+12 for detailed routing and 6 for the ECO's reroute, 3 hours 6 minutes),
+judged by its own `make signoff SIGNOFF_ARGS=--record`, which renewed
+runs/signoff.csv.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| func, SS | 943 ps clk_core, 28 ps setup uncertainty | setup WNS +24.0 ps; hold +27.1 ps, TNS 0 | R14 |
-| func, TT | | setup +153.9 ps; hold +14.5 ps, TNS 0 | R14 |
-| func, FF | 8 ps hold uncertainty (28 ps between clk_core and clk_cfg) | setup +215.7 ps; hold +6.2 ps, TNS 0 | R14 |
-| shift, SS / TT / FF | 10 ns, resets held | setup +6923 / +7089 / +7180 ps; hold as func | R14 |
-| capture, SS / TT / FF | 10 ns, resets from the tester | setup +4526 / +4643 / +4709 ps; hold as func (the reset inputs +50.0 ps at SS, +17.5 ps at FF) | R14 |
-| clk_core register spread | at most 50 ps at SS (closure goal) | 41.8 ps (45.6 ps in R13) | R14 |
-| Port register skew | 47.2 ps of the clk_core mean | 22.8 ps | R14 |
-| Clock slew at TT | at most 60 ps | 57.5 ps | R14 |
-| Hold buffers | a few percent of the cells | 3,590 (4.1% of the cells, final stage) | R14 |
-| Electrical | kit limits | no pin over a limit | R14 |
-| Power | workload run at TT | 107.2 mW (slot macros 63.2 mW, an estimate on their typical view; clock 13.3 mW; leakage 2.2 mW) | R14 |
-| Static IR drop | at most 3% per rail | **fails**: VDD 21.4 mV (3.06%); VSS 20.6 mV (2.94%), fed on M7 at the north and south edges; an estimate, since the macro current is | R14 |
-| Router, DRC, LVS | no violation | detailed route 0 markers, ECO reroute 0 markers in three sessions; DRC 0 in 68 of 336 windows (54,098 markers in 15 rules that stock blocks break too are not judged); LVS clean | R14 |
-| Sustained throughput | at least 3.8 rows per cycle | 3.998 | R14 (bench) |
-| Peak throughput | 4.0 rows per cycle | 4.000 | R14 (bench) |
+| func, SS | 943 ps clk_core, 28 ps setup uncertainty | setup WNS +0.6 ps; hold +21.7 ps, TNS 0 | R15 |
+| func, TT | | setup +130.7 ps; hold +17.7 ps, TNS 0 | R15 |
+| func, FF | 8 ps hold uncertainty (28 ps between clk_core and clk_cfg) | setup +196.7 ps; hold +7.8 ps, TNS 0 | R15 |
+| shift, SS / TT / FF | 10 ns, resets held | setup +6941 / +7099 / +7179 ps; hold as func | R15 |
+| capture, SS / TT / FF | 10 ns, resets from the tester | setup +4535 / +4675 / +4748 ps; hold as func | R15 |
+| clk_core register spread | at most 50 ps at SS (closure goal) | 40.3 ps | R15 |
+| Port register skew | 47.2 ps of the clk_core mean | 25.2 ps (clk_nb; clk_core 14.0 ps) | R15 |
+| Clock slew at TT | at most 60 ps | 39.4 ps | R15 |
+| Hold buffers | a few percent of the cells | 3,662 (4.2% of the cells, final stage) | R15 |
+| Electrical | kit limits | no pin over a limit | R15 |
+| Power | workload run at TT | 107.1 mW (slot macros 63.2 mW, an estimate on their typical view; clock 13.2 mW; leakage 2.2 mW) | R15 |
+| Static IR drop | at most 3% per rail | VDD 18.0 mV (2.57%), VSS 18.5 mV (2.65%), fed on M7 at the north and south edges; an estimate, since the macro current is | R15 |
+| Router, DRC, LVS | no violation | detailed route 0 markers, ECO reroute 0 markers; DRC 0 in 68 of 336 windows (59,712 markers in 16 rules that stock blocks break too are not judged); LVS clean | R15 |
+| Sustained throughput | at least 3.8 rows per cycle | 3.998 | R15 (bench) |
+| Peak throughput | 4.0 rows per cycle | 4.000 | R15 (bench) |
 | Rate per partition | bounds from the queue model (specification 5.2) | every bound met at bursts of 32, 64, 96 and 124, seeds 1 to 5, and each partition alone at 96 | R2, fourth run |
-| Bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass: 100% lines, 99.6% branches, 30 of 30 and 20 of 20 | R14 |
-| Netlist checks | equivalence, structure, crossings, gate-level bench | pass on the final netlist | R14 |
-| Size | about 50,000 cells, 16 macros | 77,808 cells at synthesis, 86,536 final, 16 macros (planned size corrected, DR-7) | R14 |
-| SLVT share | at most 32% of cells | 0.7% (583 cells, final stage) | R14 |
-| Die area | at most 33,145 um2 | 159.84 x 207.36 um = 33,144 um2 | R14 |
-| Utilization, aspect | 48% start, 1.3 | 51.9% of the core, 1.306 | R14 |
-| Grid track share | M7 at most 40%, M6 at most 25% | M7 39.5%, M6 21.3% | R14, `check_floorplan.py` |
-| Pins | M4 and M5 | M5 north and south, M4 west and east | R14, `check_floorplan.py` |
-| Scan chains | at most 600 flops | 24 chains, longest 550 (550 shift cycles a pattern; the scan shift simulation of 678 cycles passes), ordered by leaf net after the tree | R14 |
-| Views read back | each view by a consumer | 5 of 8 steps pass: pins, GDS layers, func, shift and capture SDC; the port checks at SS, TT and FF fail on the outputs' shortest clock-to-output only (up to 158.3 ps at `m_axis_tvalid`, SS) | R14 |
-| Derived kit, GDS | no M8, M9, V7, V8 | removed by `flow/kit/derive_kit.py`; none in the GDS (`check_gds.py`) | R14 |
+| Bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass: 100% lines, 99.6% branches, 30 of 30 and 20 of 20 | R15 |
+| Netlist checks | equivalence, structure, crossings, gate-level bench | pass on the final netlist | R15 |
+| Size | about 50,000 cells, 16 macros | 77,808 cells at synthesis, 86,518 final, 16 macros (planned size corrected, DR-7) | R15 |
+| SLVT share | at most 32% of cells | 0.6% (526 cells, final stage) | R15 |
+| Die area | at most 33,145 um2 | 159.84 x 207.36 um = 33,144 um2 | R15 |
+| Utilization, aspect | 48% start, 1.3 | 51.9% of the core, 1.306 | R15 |
+| Grid track share | M7 at most 40%, M6 at most 25% | M7 39.5%, M6 21.3% (M5 50.0%, no limit) | R15, `check_floorplan.py` |
+| Pins | M4 and M5 | M5 north and south, M4 west and east | R15, `check_floorplan.py` |
+| Scan chains | at most 600 flops | 24 chains, longest 550 (550 shift cycles a pattern; the scan shift simulation of 678 cycles passes), ordered by leaf net after the tree | R15 |
+| Views read back | each view by a consumer | 5 of 8 steps pass: pins, GDS layers, func, shift and capture SDC; the port checks at SS, TT and FF fail on the outputs' shortest clock-to-output only (up to 156.8 ps at `m_axis_tvalid`, SS) | R15 |
+| Derived kit, GDS | no M8, M9, V7, V8 | removed by `flow/kit/derive_kit.py`; none in the GDS (`check_gds.py`) | R15 |
 
 ## Status
 
@@ -74,31 +66,36 @@ pin skew between clk_core and clk_cfg, the flow from the kit to the GDS and
 the views under make, the project's own checks (scan shift simulation,
 four-state reset simulation, outline, grid shares, SLVT share, pins, chains,
 clocks by domain and the GDS layers), each shown failing on a bad input by
-`make negatives`, the integration notes (doc/integration.rst) and the
-release notes (doc/release.rst), and sign-off of R14 in all three modes.
+`make negatives`, the integration notes (doc/integration.rst), the release
+notes (doc/release.rst), and sign-off of R15 in all three modes, released as
+1.0.
 
-Open: release 1.0. R14 misses the VDD drop limit by 0.4 mV (above), so it
-is not signed off and no tag was made. The denser M6 straps that the grid
-still allows (21.3% of 25%) are the next step, and need a full run. The
-release notes (doc/release.rst) list the contents, the views, R14's figures,
-the weaknesses and the rebuild, for the release that follows.
+Open, with reasons:
+
+- The setup margin at SS is +0.6 ps at sign-off. The flow's own final
+  timing, on its own extraction, reads -5.0 ps on the same counter-loop path
+  and up to -4.2 ps on nine paths from `m_axis_tready`, 14 endpoints in all
+  (runs/r15_release.rst, section 3). A rebuild whose tree or routing
+  differs can miss, since runs repeat exactly only up to placement.
+- The Liberty views give each output only its longest clock-to-output, and
+  `make views-check` fails on it at every corner (below).
 
 Known weaknesses, found by reasoning or by probes and not yet resolved:
 
+- Runs repeat exactly only up to placement: R14 repeated the placement of
+  two earlier runs byte for byte, but its tree stage and detailed routing
+  differed from R14a's with equal inputs and thread counts.
 - The ECO's reroute runs out of memory in the router's stubborn-tile
-  passes: three release attempts were killed there at 44 to 47 GB, at 12
-  and at 6 threads (runs/r14_release.rst, section 1). The sessions now end
-  after pass 4, before such a pass, and the markers left are routed again
-  in new sessions. R14 needed three sessions (91, 6 and 0 markers, 30.1 minutes). The cause inside the router
-  (stubborn tiles rip up wired nets whose guides the reroute cleared) is
-  inferred from the log and has not been confirmed.
-- R14 did not run from a single commit: the clone was moved from 1784b37 to
-  baf589e during global routing, before the ECO stage, and the stages
-  before the ECO do not read the changed file. A run from an empty build
-  folder at one commit has not been made since the change.
-- The ECO's hold margin of 14 ps leaves +6.2 ps at FF at sign-off, and
-  the hold buffers are 4.1% of the cells.
-- The worst setup class at SS is given by the final stage as +17.3 ps on clk_core; the path list of R14 was not written.
+  passes: three release attempts of R14 were killed there at 44 to 47 GB,
+  at 12 and at 6 threads (runs/r14_release.rst, section 1). The sessions
+  now end after pass 4, before such a pass, and the markers left are routed
+  again in new sessions. R15 needed three sessions (86, 5 and 0 markers)
+  after three attempts that stopped at once on DRT-1231 at a scan enable
+  pin, 54.9 minutes in all. The cause inside the router (stubborn tiles rip
+  up wired nets whose guides the reroute cleared) is inferred from the log
+  and has not been confirmed.
+- The ECO's hold margin of 14 ps leaves +7.8 ps at FF at sign-off, and
+  the hold buffers are 4.2% of the cells.
 - The ECO's setup repair does not insert or remove buffers, since the resizer
   builds such changes from global routes, which a routed net does not have
   (RSZ-0074). `repair_timing -sequence vt_swap` crashes in the global
@@ -108,11 +105,11 @@ Known weaknesses, found by reasoning or by probes and not yet resolved:
   5 ps there and a reroute session count of 6 that overrides the 4 there.
 - OpenROAD's `write_timing_model` gives each output one clock-to-output, the
   longest, so hold read from the Liberty views at the top is optimistic.
-  `make views-check` fails on it at every corner (up to 158.3 ps at `m_axis_tvalid` at SS in R14); the
+  `make views-check` fails on it at every corner (up to 156.8 ps at `m_axis_tvalid` at SS in R15); the
   integration notes give the block's own shortest clock-to-output instead.
-- `make views-negatives` has run only on scratch views from R13's tree
-  stage (each read-back rejected its bad input, 21 of 21 cases), not on
-  R14's views.
+- The denser M5 straps of R15 raised the DRC markers that sign-off does not
+  judge (via enclosure and M5.W.2) from 54,098 to 59,712, and 11 GATE.S.1
+  markers appeared in one cell. No own check covers those classes.
 - No ATPG has been run, so the capture mode's pattern count, fault coverage
   and test time are not known.
 - The scan chains are about 45% longer (29.3 mm in R11) since they follow
@@ -167,9 +164,9 @@ Makefile, since placement and repair repeat exactly only at one count:
 `THREADS` 8 for the stages, `ROUTE_THREADS` 12 for detailed routing and
 `ECO_ROUTE_THREADS` 6 for the ECO's reroute. R14 repeated the placement of
 two earlier runs exactly, but its tree stage already differed, so results
-repeat exactly only up to placement. A full `make signoff` took 2 hours 18
-minutes on 15 cores in R14, with detailed routing and the ECO's reroute at
-about 14 GB each.
+repeat exactly only up to placement. A full `make signoff` took 3 hours 6
+minutes on 15 cores in R15, with detailed routing and the ECO's reroute at
+about 13 GB each.
 
 ## Contents
 
