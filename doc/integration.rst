@@ -10,28 +10,31 @@ limits are given in the document Bilby-HPART specification, and its ports and
 registers in Bilby-HPART interface. These notes give what the chip must provide
 and what it receives.
 
-The figures are those of R14, the release run, which built the frozen RTL
-again from an empty build folder with the flow of commit baf589e. They are read
-from its sign-off report, its flow reports, its LEF abstract and Liberty views,
-the project checks that ran after sign-off and the read-back of its views.
-R14's sign-off passed every check but the IR drop, in which VDD exceeds its
-limit by 0.4 mV (section 6). R14 is therefore not signed off, and no release
-was tagged. The slot macro has only a typical Liberty view and an abstract.
-The power, the IR drop and the timing of the macro read and write paths rest
-on them and are estimates, marked as such where they are given.
+The figures are those of R15, the release run, which built the frozen RTL
+again in a clean clone of commit c3877dd with an empty build folder. They are
+read from its sign-off report, its flow reports, its LEF abstract and Liberty
+views, the project checks that ran after sign-off and the read-back of its
+views. R15's sign-off passed every check that applies to the block, the IR
+drop included (section 6), and gave SIGNOFF PASS, so the block is signed off
+in R15. The project checks (scan shift, four-state, layout targets, clock
+targets and GDS layers) passed, and ``signoff run --release`` on the same
+build also gave SIGNOFF PASS. The slot macro has only a typical Liberty view
+and an abstract. The power, the IR drop and the timing of the macro read and
+write paths rest on them and are estimates, marked as such where they are
+given.
 
 
 1. Outline, pins and blockage
 =============================
 
-The die of R14 is 159.84 um wide and 207.36 um tall, with the core 2.16 um
+The die of R15 is 159.84 um wide and 207.36 um tall, with the core 2.16 um
 inside each edge (155.52 um by 203.04 um). Positions below are measured from
 the lower left corner of the die, which is the origin of the LEF abstract.
 
 Signal pins are 0.024 um wide and reach 0.192 um into the block from its edge.
 They lie on M5 on the north and south edges and on M4 on the west and east
 edges. The following table gives the pins of each edge in the LEF abstract of
-R14, with the span of their centres along the edge.
+R15, with the span of their centres along the edge.
 
 .. list-table::
    :header-rows: 1
@@ -67,9 +70,9 @@ R14, with the span of their centres along the edge.
      - Pass-through output ``nb_out_*``.
 
 The clock, reset and test control pins are given in the following table.
-Those of clk_core and clk_cfg lie together near the middle of the south edge,
-and those of clk_nb next to the valid pin of the pass-through on the west
-edge.
+Those of clk_core and clk_cfg lie together on the south edge, west of its
+middle, and that of clk_nb lies next to the valid pin of the pass-through on
+the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -103,11 +106,12 @@ edge.
      - West, M4
      - y 103.932 um
 
-The LEF abstract of R14 obstructs the whole outline on all layers from M1 to
+The LEF abstract of R15 obstructs the whole outline on all layers from M1 to
 M7, so the chip cannot route over the block. The stack has nothing above M7,
 and the only signals that cross the block are those of the pass-through
 (section 4).
-The project's GDS check of R14 found no shape on M8, M9, V7, V8 or V9.
+The project's GDS check of R15 found no shape on M8, M9, V7, V8 or V9, in
+the final GDS and in the GDS view alike.
 
 
 2. Clocks
@@ -123,7 +127,7 @@ other two, and no signal crosses between it and them.
 The clk_cfg edge may arrive at most 20 ps before or after the clk_core edge at
 the pins. The block's constraints add those 20 ps to the setup and hold
 uncertainty of every path between the two clocks, in both directions (48 ps and
-28 ps instead of 28 ps and 8 ps), and R14's sign-off timed the ``func`` and
+28 ps instead of 28 ps and 8 ps), and R15's sign-off timed the ``func`` and
 ``capture`` modes with that skew present.
 A larger skew has not been timed. Chip sign-off must hold the skew between the
 two pins to 20 ps at every corner, since the Liberty model does not show these
@@ -132,8 +136,8 @@ paths.
 The port budgets of Bilby-HPART interface are counted from the mean clock
 arrival at the port registers. The chip therefore times each interface against
 the insertion delays in the following table. The arrivals and the port register
-skew are from the clocks check of R14's sign-off, and the pin capacitances from
-R14's Liberty views.
+skew are from the clocks check of R15's sign-off, and the pin capacitances from
+R15's Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -147,22 +151,22 @@ R14's Liberty views.
      - Pin capacitance at SS / TT / FF
    * - clk_core
      - 943 ps
-     - 607
-     - 371.2 / 277.0 / 223.0 ps
-     - 22.8 ps (47.2 ps)
-     - 4.47 / 4.56 / 4.70 fF
+     - 610
+     - 375.1 / 279.3 / 224.6 ps
+     - 14.0 ps (47.2 ps)
+     - 4.31 / 4.40 / 4.54 fF
    * - clk_cfg
      - 1,886 ps
      - 152
-     - 371.8 / 275.7 / 218.9 ps
-     - 11.8 ps (94.3 ps)
-     - 0.76 / 0.79 / 0.84 fF
+     - 370.9 / 275.3 / 218.9 ps
+     - 11.2 ps (94.3 ps)
+     - 0.76 / 0.79 / 0.83 fF
    * - clk_nb
      - 1,000 ps
      - 1,027
-     - 232.6 / 171.6 / 136.9 ps
-     - 15.1 ps (50.0 ps)
-     - 11.06 / 11.24 / 11.52 fF
+     - 237.2 / 175.0 / 139.3 ps
+     - 25.2 ps (50.0 ps)
+     - 11.57 / 11.75 / 12.03 fF
 
 In the ``shift`` and ``capture`` modes all three clocks run at 100 MHz with
 their rising edges aligned at the pins. The resets act at clock edges, so each
@@ -232,19 +236,19 @@ sign-off timed it.
      - 0
      - 943, 1,886 and 1,000 ps
      - Asynchronous, synchronized in the block
-     - Timed in R14, passes
+     - Timed in R15, passes
    * - ``shift``
      - 1
      - 1
      - 100 MHz, edges aligned
      - Held deasserted (high)
-     - Timed in R14, passes
+     - Timed in R15, passes
    * - ``capture``
      - 0
      - 1
      - 100 MHz, edges aligned
      - Driven by the tester through the bypass
-     - Timed in R14, passes
+     - Timed in R15, passes
 
 Both controls are static within a mode. Sign-off holds them as constants in
 every mode, so the chip must change them only between modes. The flow bounds
@@ -252,11 +256,10 @@ their paths to two clk_core periods (1,886 ps) during placement and repair.
 The chip must allow at least that time after a change before the new mode is
 used.
 
-The three modes pass every timing item of R14's sign-off (slack, clocks and
-port skew at SS, TT and FF). R14 as a whole is not signed off, since its IR
-drop check fails (section 6). In ``capture`` the worst reset paths hold by
-+50.0 ps at SS and +17.5 ps at FF (``rst_nb_n`` and ``rst_core_n`` into the
-first synchronizer flop), read from the timing tables of that sign-off.
+The three modes pass every timing item of R15's sign-off (slack, clocks and
+port skew at SS, TT and FF). In ``capture`` the worst reset paths hold by
++49.7 ps at SS and +20.6 ps at FF, both from ``rst_nb_n`` into the first
+synchronizer flop, read from the timing tables of that sign-off.
 
 
 4. Pass-through
@@ -274,9 +277,9 @@ Each ``nb_out_data[i]`` pin lies at the same height as ``nb_in_data[i]``, from
 pins lie at 103.692 um. Inside the block the specification plans the bus as a
 band on M6 of at least 44 um across the logic band, with part of it on M4
 where M6 is short (section 13.3). The width and the layers of the routed band
-are not in any report of R14 and are not available here.
+are not in any report of R15 and are not available here.
 
-The following table gives the pass-through figures of R14.
+The following table gives the pass-through figures of R15.
 
 .. list-table::
    :header-rows: 1
@@ -286,16 +289,16 @@ The following table gives the pass-through figures of R14.
      - Value
      - Source
    * - Worst clk_nb setup slack at SS
-     - +139.1 ps
+     - +81.3 ps
      - Final stage
    * - Worst clk_nb hold slack at FF
-     - +13.9 ps
+     - +14.0 ps
      - Final stage
-   * - Worst output hold slack at FF, ``nb_out_data[334]``
-     - +37.4 ps
+   * - Worst output hold slack at FF, ``nb_out_data[330]``
+     - +38.0 ps
      - Sign-off
    * - clk_nb register spread at SS
-     - 25.7 ps over 1,028 registers
+     - 36.7 ps over 1,028 registers
      - Final stage
 
 
@@ -306,7 +309,8 @@ The block's grid runs on M1 to M7 and is fed only from the chip's M7 straps at
 the north and south edges. Its vertical M7 straps, 0.544 um wide, run the full
 height of the die. Each strap ends in a feed point at both edges, which the
 LEF abstract shows as a supply pin of 0.544 um by 1 um on M7. The following
-table gives the feed points of R14 (``3_pdn_feeds.txt`` and the LEF abstract).
+table gives the feed points of R15 (``3_pdn_feeds.txt`` and the LEF abstract),
+the same as in R14.
 
 .. list-table::
    :header-rows: 1
@@ -341,8 +345,9 @@ width therefore move off a uniform chip grid by 0.096 um per instance. The
 chip's straps must then follow the origin of each instance, or the instances
 must be placed at x steps that are multiples of 3.264 um.
 
-The grid's track shares in R14 are given in the following table
-(``3_pdn_tracks.txt``).
+The grid's track shares in R15 are given in the following table
+(``3_pdn_tracks.txt``). M5 carries 36 strap pairs every 4.32 um over the
+full core height, and M5 has no track limit.
 
 .. list-table::
    :header-rows: 1
@@ -362,15 +367,25 @@ The grid's track shares in R14 are given in the following table
      - 675 of 3,173
      - 21.3%
      - 25%
-     - 4.7%
+     - 4.8%
+   * - M5, macro rows
+     - 3,240 of 6,480
+     - 50.0%
+     - None
+     - 22.6%
+   * - M5, logic band
+     - 1,620 of 3,240
+     - 50.0%
+     - None
+     - 22.8%
 
 
 6. Power and IR drop
 ====================
 
-The power of one instance was computed by R14's sign-off at TT (0.70 V, 25 C)
+The power of one instance was computed by R15's sign-off at TT (0.70 V, 25 C)
 in the ``func`` mode, on the activity of the bench run ``+test=workload`` over
-5,134 ns (550.4 nJ). The following table gives it by group.
+5,134 ns (550.1 nJ). The following table gives it by group.
 
 .. list-table::
    :header-rows: 1
@@ -383,11 +398,11 @@ in the ``func`` mode, on the activity of the bench run ``+test=workload`` over
    * - Sequential cells
      - 18.8 mW
    * - Clock tree
-     - 13.3 mW
+     - 13.2 mW
    * - Combinational cells
-     - 11.9 mW
+     - 12.0 mW
    * - Total for one instance (estimate)
-     - 107.2 mW
+     - 107.1 mW
    * - Leakage, included above
      - 2.2 mW
 
@@ -399,11 +414,11 @@ leakage). Each macro therefore draws 3.94 to 3.96 mW in the IR analysis, about
 the macro is available. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
-The IR analysis of R14's sign-off is static, on the power above, with all feed
+The IR analysis of R15's sign-off is static, on the power above, with all feed
 points of both edges held at an ideal supply. The following table gives the
 drop of each rail against the limit of 3% of 0.70 V (21.0 mV). Both drops are
-estimates. The VDD drop exceeds the limit by 0.4 mV, and R14's sign-off fails
-on it.
+estimates, and both pass. The VSS drop is the larger of the two. R14, with its
+M5 straps every 5.616 um, dropped 21.4 mV on VDD and failed.
 
 .. list-table::
    :header-rows: 1
@@ -416,26 +431,26 @@ on it.
      - Current
      - Worst place
    * - VDD
-     - 21.4 mV (3.06%)
-     - -0.4 mV (fails)
-     - 12.7 mV
+     - 18.0 mV (2.567%)
+     - 3.0 mV
+     - 11.4 mV
      - 153.1 mA
-     - ``clkbuf_1_0_0_clk_core_regs``, (73.926, 76.950) um
+     - ``clkbuf_6_14_0_clk_core_regs``, (63.450, 97.470) um
    * - VSS
-     - 20.6 mV (2.94%)
-     - 0.4 mV
-     - 12.9 mV
+     - 18.5 mV (2.645%)
+     - 2.5 mV
+     - 11.5 mV
      - 153.1 mA
-     - ``clk_core_gate_buffer_42``, (82.971, 104.220) um
+     - ``clk_core_gate_buffer_31``, (82.431, 103.680) um
 
-The chip's drop up to the feed points adds to the block's. The block takes the
-whole 3% itself, and more on VDD in R14, so the chip's grid must hold its drop
-to the feed points within the chip's total less the block's drop on each rail
-(21.4 mV on VDD and 20.6 mV on VSS). The chip's total is not given in any
+The chip's drop up to the feed points adds to the block's. The block takes
+2.57% of the supply on VDD and 2.65% on VSS, so the chip's grid must hold its
+drop to the feed points within the chip's total less the block's drop on each
+rail (18.0 mV on VDD and 18.5 mV on VSS). The chip's total is not given in any
 document of this project. A feed point left unconnected has not been analysed.
 
 The current of each feed point was summed from the currents of the M7
-segments next to it in R14's sign-off IR analysis. The following table gives
+segments next to it in R15's sign-off IR analysis. The following table gives
 the result, which is an estimate like the drop.
 
 .. list-table::
@@ -450,20 +465,20 @@ the result, which is an estimate like the drop.
    * - VDD
      - 79.3 mA
      - 73.8 mA
-     - 3.96 mA
-     - 0.48 mA
+     - 3.36 mA
+     - 0.44 mA
    * - VSS
-     - 78.8 mA
+     - 78.7 mA
      - 74.3 mA
-     - 3.67 mA
-     - 0.41 mA
+     - 3.55 mA
+     - 0.47 mA
 
 
 7. Eight instances on one chip
 ==============================
 
 The following table gives the totals for the chip's eight instances, each
-eight times the figure of one instance in R14.
+eight times the figure of one instance in R15.
 
 .. list-table::
    :header-rows: 1
@@ -473,17 +488,17 @@ eight times the figure of one instance in R14.
      - One instance
      - Eight instances
    * - Power at TT on the workload (estimate)
-     - 107.2 mW
-     - 857.6 mW
+     - 107.1 mW
+     - 857.1 mW
    * - Current per rail at 0.70 V (estimate)
      - 153.1 mA
-     - 1.23 A
+     - 1.22 A
    * - Slot macro power (estimate)
      - 63.2 mW
      - 505.6 mW
    * - Clock tree power
-     - 13.3 mW
-     - 106.7 mW
+     - 13.2 mW
+     - 105.7 mW
    * - Feed points on M7
      - 192
      - 1,536
@@ -491,8 +506,8 @@ eight times the figure of one instance in R14.
      - 3
      - 24
    * - Clock pin load at TT, clk_core / clk_cfg / clk_nb
-     - 4.56 / 0.79 / 11.24 fF
-     - 36.5 / 6.3 / 89.9 fF
+     - 4.40 / 0.79 / 11.75 fF
+     - 35.2 / 6.3 / 94.0 fF
 
 Each instance needs its clk_cfg within 20 ps of its clk_core at its pins, at
 every corner. The block sets no limit on the skew between instances.
@@ -519,7 +534,7 @@ all eight instances to their feed points within the chip's share of the drop.
 
 The block has full scan in 24 chains, one clock domain to each chain. Chain i
 runs from ``scan_in[i]`` to ``scan_out[i]``. The following table gives the
-chains of R14's final netlist (``5_1_scan_chains.txt`` and the scan shift
+chains of R15's final netlist (``5_1_scan_chains.txt`` and the scan shift
 simulation). Each chain of 549 flops inverts the data between its ports.
 
 .. list-table::
@@ -556,7 +571,7 @@ The chains hold 12,721 flops. The longest has 550, and a pattern is therefore
 loaded in 550 shift cycles while the previous response is unloaded, 5.5 us at
 100 MHz, before its capture cycles. No ATPG has been run, and the pattern count
 and the test time are not available. The project's scan shift simulation on
-R14's final netlist passed on all chains. It ran 678 cycles (the longest chain
+R15's final netlist passed on all chains. It ran 678 cycles (the longest chain
 plus 128 pattern bits) and compared between 128 and 526 bits at each
 ``scan_out``.
 
@@ -572,8 +587,8 @@ each reset on its own clock, and the pin reaches the synchronous reset of its
 domain through the bypass. Every port, the three resets included, has the same
 tester budget of 2.5 ns in and out as in ``shift``, counted from the mean clock
 arrival at the port registers.
-In R14's sign-off the worst ``capture`` setup slack is +4,526.1 ps at SS
-(``rst_core_n`` to ``s_axis_tready``) and the worst hold slack +6.2 ps at FF,
+In R15's sign-off the worst ``capture`` setup slack is +4,534.7 ps at SS
+(``rst_core_n`` to ``m_axis_tvalid``) and the worst hold slack +7.8 ps at FF,
 on a path into a scan input (SI), the same as in the other modes.
 
 
@@ -581,7 +596,7 @@ on a path into a scan input (SI), the same as in the other modes.
 =================
 
 ``make views`` writes the following views from the final database into
-``build/bilby_hpart/views/``, and it wrote R14's views from R14's final
+``build/bilby_hpart/views/``, and it wrote R15's views from R15's final
 database. The LEF, Liberty, netlist and SDC views each open with a line that
 names the command that generated them.
 
@@ -617,14 +632,17 @@ names the command that generated them.
      - Constraints of the ``func``, ``shift`` and ``capture`` modes, each
        written by the tool in a session of its own and self-contained.
 
-``make views-check`` read R14's views back, and 5 of its 8 steps passed: the
+``make views-check`` read R15's views back, and 5 of its 8 steps passed: the
 pins, the GDS layers and the three SDC files, each SDC read alone. The port
 checks at SS, TT and FF failed, each only on the shortest clock-to-output of
-the outputs. Input setup and hold, the longest clock-to-output and the slack
-at the port budgets agree between the block and its Liberty model within
-4.1 ps at every corner. OpenROAD's timing model (``write_timing_model``)
-gives each output only its longest clock-to-output delay, so hold read from
-the Liberty views at the chip level is optimistic.
+the outputs. Input setup and hold and the longest clock-to-output agree
+between the block and its Liberty model within 3.1 ps at every corner. At SS
+and FF every interface meets its port budget in the block and in the model,
+with at least 1.9 ps of slack (``m_axis_tready`` at SS). OpenROAD's timing model
+(``write_timing_model``) gives each output only its longest clock-to-output
+delay, so hold read from the Liberty views at the chip level is optimistic.
+``make views-negatives`` gave the read-back checks 21 bad inputs on R15's
+views, and every one was caught.
 
 The following table gives the shortest clock-to-output of the block at SS for
 each interface, with the routed parasitics and without input drivers or
@@ -643,42 +661,42 @@ the Liberty arc differs most from the block.
      - Largest difference
    * - Egress
      - 295
-     - 456.9 ps
-     - 476.3 ps
-     - 158.3 ps, ``m_axis_tvalid``
+     - 467.3 ps
+     - 489.1 ps
+     - 156.8 ps, ``m_axis_tvalid``
    * - Ingress
      - 1
-     - 586.9 ps
-     - 693.3 ps
-     - 106.4 ps, ``s_axis_tready``
+     - 581.7 ps
+     - 654.8 ps
+     - 73.1 ps, ``s_axis_tready``
    * - Pass-through
      - 513
-     - 299.1 ps
-     - 314.6 ps
-     - 72.4 ps, ``nb_out_valid``
+     - 305.9 ps
+     - 321.6 ps
+     - 138.9 ps, ``nb_out_valid``
    * - Registers
      - 41 (39 timed)
-     - 472.3 ps
-     - 483.1 ps
-     - 145.9 ps, ``s_axil_arready``
+     - 471.3 ps
+     - 484.1 ps
+     - 153.8 ps, ``s_axil_arready``
    * - Scan, clk_core
      - 21
-     - 455.9 ps
-     - 476.3 ps
-     - 22.1 ps, ``scan_out[3]``
+     - 459.1 ps
+     - 478.4 ps
+     - 24.5 ps, ``scan_out[8]``
    * - Scan, clk_cfg
      - 1
-     - 538.1 ps
-     - 549.4 ps
-     - 11.3 ps, ``scan_out[21]``
+     - 502.2 ps
+     - 514.1 ps
+     - 11.9 ps, ``scan_out[21]``
    * - Scan, clk_nb
      - 2
-     - 305.1 ps
-     - 318.6 ps
-     - 13.6 ps, ``scan_out[23]``
+     - 306.5 ps
+     - 320.5 ps
+     - 16.4 ps, ``scan_out[23]``
 
 The macros have only a typical timing view, which the block's timing uses at
-SS and FF with a 10% derate. The slack of the macro paths in R14's sign-off,
+SS and FF with a 10% derate. The slack of the macro paths in R15's sign-off,
 given in the following table, is therefore an estimate. The hold of the read
 data is not reported apart from the other paths into the capture registers.
 
@@ -690,13 +708,13 @@ data is not reported apart from the other paths into the capture registers.
      - Setup at SS
      - Hold at FF
    * - Write address, data and enable into the macro
-     - +413.0 ps
-     - +13.2 ps
+     - +357.3 ps
+     - +11.7 ps
    * - Read address and enable into the macro
-     - +604.6 ps
-     - +12.6 ps
+     - +595.6 ps
+     - +13.3 ps
    * - Read data into the capture register
-     - +445.1 ps
+     - +483.4 ps
      - Not available
 
 The kit derivation script, ``flow/kit/derive_kit.py``, is handed over with the

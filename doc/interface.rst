@@ -62,7 +62,7 @@ the mean clock arrival at the port registers.
      - section 2
      - all
      - south, west
-     - Shift mode only
+     - Shift and capture modes
 
 The top has one parameter, given in the following table.
 
@@ -130,12 +130,13 @@ The clock, reset and test ports are listed in the following table.
      - in
      - 1
      - south
-     - Scan shift enable. 0 in ``func``, 1 in ``shift``.
+     - Scan shift enable. 0 in ``func`` and ``capture``, 1 in ``shift``.
    * - ``test_mode``
      - in
      - 1
      - south
-     - Resets taken straight from the pins. 0 in ``func``, 1 in ``shift``.
+     - Resets taken straight from the pins. 0 in ``func``, 1 in ``shift`` and
+       ``capture``.
    * - ``scan_in``
      - in
      - 24

@@ -110,6 +110,10 @@ Known weaknesses, found by reasoning or by probes and not yet resolved:
 - The denser M5 straps of R15 raised the DRC markers that sign-off does not
   judge (via enclosure and M5.W.2) from 54,098 to 59,712, and 11 GATE.S.1
   markers appeared in one cell. No own check covers those classes.
+- Each feed pin of the grid carries a second, 0.032 um shape inside its
+  1 um pin at the die edge (192 shapes per net in R15), which the
+  integration notes do not count as feed points. Its source in the flow
+  has not been traced.
 - No ATPG has been run, so the capture mode's pattern count, fault coverage
   and test time are not known.
 - The scan chains are about 45% longer (29.3 mm in R11) since they follow
