@@ -445,15 +445,16 @@ ARPROT.
 -------------
 
 The slave takes one write and one read at a time. AWREADY and WREADY are
-raised together for one clk_cfg cycle, in the cycle after one in which AWVALID
-and WVALID are both high and no write response is pending or BREADY is high.
-AW and W are therefore accepted together at the end of that cycle, one cycle
-after both are valid at the earliest, and a master must not wait for AWREADY
-before raising WVALID. ARREADY is raised in the same way, one cycle after
-ARVALID, when no read response is pending or RREADY is high. A register takes a
-written value at the edge that accepts the write, and BVALID is high from the
-next cycle until BREADY. A read returns the register's value at the edge that
-accepts AR, and RVALID is high from the next cycle until RREADY.
+raised together for one clk_cfg cycle, in the cycle after one in which AWREADY
+is low, AWVALID and WVALID are both high, and no write response is pending or
+BREADY is high. AW and W are therefore accepted together at the end of that
+cycle, one cycle after both are valid at the earliest, and a master must not
+wait for AWREADY before raising WVALID. ARREADY is raised in the same way, in
+the cycle after one in which ARREADY is low, ARVALID is high, and no read
+response is pending or RREADY is high. A register takes a written value at the
+edge that accepts the write, and BVALID is high from the next cycle until
+BREADY. A read returns the register's value at the edge that accepts AR, and
+RVALID is high from the next cycle until RREADY.
 
 
 7. Registers
@@ -530,6 +531,8 @@ addresses, and bits not listed read as zero.
      - 0
      - 31:0
      - clk_core cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low.
+       After a core reset it counts stalled cycles from the one that ends at
+       edge 3 after the pin rises (section 9).
    * - 0x40 + 4p
      - ``SEQUENCE_p``, p = 0 to 15
      - RO
@@ -603,23 +606,26 @@ length, that the registers hold at the clk_core edge of the handshake of its
 first beat, and keeps them to its TLAST beat. A one-beat batch is its own first
 beat. A register read always returns the register itself.
 
-A write reaches the batch when BVALID of the write was first high at least two
-clk_core edges before that handshake edge. A write that ends closer to the edge reaches
-this batch or the next, which one is free, and two settings written one after
-the other can then reach a batch one new and one old. Settings written while
-a batch is open, or while its beats wait in the block, never change that
-batch. Idle cycles at the port play no part.
+A write reaches every batch whose first beat is taken at a clk_core edge after
+the clk_cfg edge that accepts AW and W, and no batch whose first beat was taken
+at or before that edge. Two writes are accepted at different clk_cfg edges, so
+a batch whose first beat is taken after the first write's accepting edge and at
+or before the second's takes the first write's new value and the second
+register's old value. Settings written while a batch is open, or while its
+beats wait in the block, never change that batch. Idle cycles at the port play
+no part.
 
 
 9. Resets
 =========
 
-The resets are asynchronous at the pins and act through two-flop synchronizers,
-so their clocks must run while they are asserted. The minimum pulse is given in
-the specification, section 9.2. Edges below are counted from the first rising
-edge of the domain's clock after the pin changes, for a pin that changes clear
-of that edge. A pin that changes within a setup time of an edge can be seen one
-edge later.
+The resets are asynchronous at the pins and, while ``test_mode`` is 0, act
+through two-flop synchronizers, so their clocks must run while they are
+asserted. The last paragraph of this section gives ``capture``. The minimum
+pulse is given in the specification, section 9.2. Edges below are counted from
+the first rising edge of the domain's clock after the pin changes, for a pin
+that changes clear of that edge. A pin that changes within a setup time of an
+edge can be seen one edge later.
 
 After the pin falls, the domain is in reset from the third edge at the latest.
 A transfer accepted before then can be lost with the rest of the domain's
@@ -654,10 +660,16 @@ port's behaviour.
 A reset of one domain leaves the ports of the others working. During a core
 reset the registers can be read and written, and ``STATUS``, the counters and
 ``SEQUENCE_p`` read as zero. The next batch after it takes the register values
-at its first beat, as section 8 says. A clk_cfg reset returns the registers to
-their defaults, and an open batch keeps its settings, so the defaults apply from
-the next batch.
+at its first beat, as section 8 says. A clk_cfg reset returns ``SEED``,
+``PARTITIONS`` and ``BURST_LENGTH`` to their defaults at one clk_cfg edge, so a
+batch whose first beat meets the reset takes all old values or all defaults.
+An open batch keeps its settings, so the defaults apply from the next batch.
 Outputs are undefined until each domain has seen its first reset.
+
+In ``capture`` (``test_mode`` at 1) a reset acts straight from its pin, with
+no synchronizer. The domain's ready and valid outputs are low while the pin is
+low, every edge clears the domain's state, and the domain runs from the first
+edge after the pin rises.
 
 
 10. Requests that meet

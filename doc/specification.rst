@@ -247,8 +247,11 @@ rate at the ingress against the depth, at a burst length of 32.
 At depth 4 the rate falls with long bursts, because a partition holds more of
 its 128-slot window while it gathers a burst, and the window test then stalls
 the ingress more often. The following table gives the rate against the burst
-length. The sustained figure of 3.8 rows per cycle is met up to a burst length
-of 96 and missed from 100 up.
+length for seed 1, the seed of ``sizing``. Over 64 seeds of the same model
+(runs/r18_rate_sweep.rst), the sustained figure of 3.8 rows per cycle is met
+for every key set up to a burst length of 92, with 3.850 rows per cycle at the
+lowest. At 96 and 100 it depends on the keys (3.767 to 3.921 and 3.630 to
+3.858 rows per cycle), and from 104 up every seed misses it.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +280,8 @@ per cycle, and windows of 1,000 cycles from 3.16 to 4.00. A short run with one
 seed therefore does not measure the sustained figure.
 
 On the RTL at depth 4, the bench run ``+test=workload`` measures 3.998 rows per
-cycle sustained and 4.000 peak at a burst length of 32 (runs/r01_bench.rst).
+cycle sustained over its 4,000 measured cycles and 4.000 peak, the best window
+of 64 cycles of that run, at a burst length of 32 (runs/r01_bench.rst).
 
 The queue model follows the RTL cycle by cycle in every loop that sets the
 rate. A bank queue counts the entry that leaves its head in a cycle as room
@@ -292,9 +296,11 @@ and 4.000 for one partition alone at a burst length of 96, where the RTL takes
 3.840. When the next burst of a partition becomes eligible only in the last
 beat of its current burst, the RTL chooses it in that cycle, and it becomes the
 current burst through the next-burst register one cycle later. One idle cycle
-then follows the burst at the egress. A partition alone at bursts longer than
-half the window is always in this case, because its window cannot hold two
-bursts.
+then follows the burst at the egress. A partition alone runs at four rows per
+cycle up to a burst length of 92. Above that, its window takes the next
+burst's rows only as the current burst is read, and (L - 92)/4 idle cycles
+follow each burst of L rows (3.840 rows per cycle at 96, 3.179 at 124, in the
+queue model for each of the 16 partitions, runs/r18_rate_sweep.rst).
 
 The bench run ``+test=hot_partition`` ends with rate phases that hold the RTL
 to bounds from the queue model. Each phase starts from a core reset, so the
@@ -304,7 +310,9 @@ seeds 1 to 5, for 500 cycles of warm-up and 1,500 measured cycles. Key n of
 seed s is the final mix of MurmurHash3 over ``{s[7:0], n[23:0]}`` (function
 ``rate_key`` in the model and the bench). The rows taken at the ingress port
 give the total rate, pooled over the five seeds, and the rows sent per TDEST
-give the rate of each partition. In the last phases each partition in turn
+give the rate of each partition. The phases run with SEED 0 and 16
+partitions. Key n goes to lane n mod 4 of the phase's beat n/4, rounded down,
+and every row is valid. In the last phases each partition in turn
 takes every row at a burst length of 96. A first batch of three rows, flushed
 and drained, leaves its commit pointer at the last slot of a group, so that
 every commit step reads all three look-ahead flags of the next group. These
@@ -865,9 +873,11 @@ depth 5 would still fit in 21 chains and depth 6 would need another. The scan
 ports are ``scan_in[23:0]``, ``scan_out[23:0]``, ``scan_en`` and
 ``test_mode``. ``scan_out`` is tied low in the RTL until the chains are
 stitched. In ``shift`` all three clocks run at 100 MHz with ``scan_en`` and
-``test_mode`` held at 1 and the three resets held deasserted. The clock gates are ASAP7 ICG cells whose SE pin is
-driven by ``scan_en``, so every gated clock runs during shift. Only shift is
-timed.
+``test_mode`` held at 1 and the three resets held deasserted. The clock gates
+are ASAP7 ICG cells whose SE pin is driven by ``scan_en``, so every gated clock
+runs during shift. In ``capture`` the clocks also run at 100 MHz, with
+``scan_en`` at 0 and ``test_mode`` at 1, so the resets come from their pins.
+Both test modes are timed, each with its own constraints.
 
 
 12. Size and power

@@ -218,3 +218,13 @@ from it.
      - 0 (sign-off)
      - 86,525 cells, 51.9%
      - r17_release.rst
+   * - R18
+     - 3ee8e93
+     - queue model only: sustained rate over 64 key seeds at every burst length, and one partition alone from 64 to 124
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r18_rate_sweep.rst

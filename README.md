@@ -53,7 +53,7 @@ it, gave the same figures. Stages that R17 took from R16 are given as R16a.
 | Router, DRC, LVS | no violation | detailed route 0 markers, ECO reroute 0 markers without a stubborn-tile pass (4 sessions, 3 of them stopped on DRT-1231), clock fix route 0 markers; DRC 0 in 68 of 336 windows (59,954 markers in 16 rules that stock blocks break too are not judged); LVS clean | R17a |
 | Repeatable build | two builds of one commit agree | byte-identical databases, netlist and DEF; identical sign-off figures and runs/signoff.csv | R16a and R16b, R17a and R17b |
 | Sustained throughput | at least 3.8 rows per cycle | 3.998 | R17a (bench) |
-| Peak throughput | 4.0 rows per cycle | 4.000 | R17a (bench) |
+| Peak throughput | 4.0 rows per cycle | 4.000, the best window of 64 cycles of the workload run | R17a (bench) |
 | Rate per partition | bounds from the queue model (specification 5.2) | every bound met at bursts of 32, 64, 96 and 124, seeds 1 to 5, and each partition alone at 96 | R2, fourth run |
 | Bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass | R17a |
 | Netlist checks | equivalence, structure, crossings, gate-level bench | pass on the final netlist | R17a |
@@ -137,9 +137,11 @@ Known weaknesses, found by reasoning or by probes and not yet resolved:
   the leaf nets.
 - The Murphi models were written beside the RTL, not before it, and they clear
   a bitmap bit as commit passes it, one cycle earlier than the RTL does.
-- A burst whose successor in the same partition becomes eligible only in its
-  last beat is followed by one idle egress cycle (3.840 rows per cycle for one
-  partition alone at bursts of 96).
+- One partition alone runs at four rows per cycle up to bursts of 92 rows.
+  Above that its window takes the next burst's rows only as the current burst
+  is read, and (L - 92)/4 idle egress cycles follow each burst of L rows
+  (3.840 rows per cycle at 96, 3.179 at 124, queue model in R18;
+  specification, section 5.2).
 - `+test=hot_partition` now runs 83,813 clk_core cycles, about four times its
   former gate-level simulation time.
 - The drop estimate at the floorplan joins each macro's supply pins into one
