@@ -251,3 +251,22 @@ content of its inputs changes, not their dates.
 R16a reached the ECO's end 2 hours 16 minutes after it started from an empty
 build folder, with R16b running beside it on the same 15 cores. The final
 stage, views, sign-off and project checks took 49 minutes more.
+
+
+7. Document corrections after 1.1
+=================================
+
+The commits after 1.1 change documents and run records only; the RTL,
+constraints and flow are those of the release. The following sections of the
+documents now state rules or figures that the 1.1 text gave wrongly or left
+out. A reader of the 1.1 documents should take them from the current text.
+
+* Interface, section 6.2: the ready pulses of the register slave.
+* Interface, section 7.1: ``STALL_CYCLES`` after a core reset.
+* Interface, section 8: which batch a register write reaches.
+* Interface, section 9: the settings across a clk_cfg reset, and resets in
+  ``capture``.
+* Specification, section 5.2: the burst lengths at which the sustained rate
+  holds for every key set, one partition alone at long bursts, the inputs of
+  the rate phases and the peak figure (figures from R18, a queue-model run).
+* Specification, section 11: both test modes are timed.

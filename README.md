@@ -22,6 +22,10 @@ swap stage first from d0b947b, and the clock fix stage on from 60e4227, and
 make took each earlier stage whose inputs' content had not changed
 (runs/r16_release.rst and runs/r17_release.rst).
 
+The commits after the release change documents and run records only (R18 is
+a queue-model run); the RTL, constraints and flow are those of the release
+(doc/release.rst, section 7).
+
 Release 1.0 is commit 570e56a, which adds only the records and documents of
 its run R15 to commit c3877dd. A v1.0 tag was made in a local clone only and
 is not in this repository, so each release is named by its commit.
